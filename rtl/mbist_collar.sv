@@ -32,8 +32,9 @@ module mbist_collar #(
         end
     endgenerate
 
-    // macro port registers
-    always_ff @(posedge clk or negedge rst_n) begin
+    // macro port registers; every collar keeps its own copy (keep), so that flat synthesis does not
+    // merge the collars' equal registers into one that drives all eight macros across the core
+    (* keep *) always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             bist_enable <= 1'b0;
             bist_select <= 1'b0;
@@ -51,13 +52,14 @@ module mbist_collar #(
 
     assign bist_write_data = {DATA_BITS{write_value}};
 
-    // read check, two cycles behind the port registers
+    // read check, two cycles behind the port registers; kept per collar like the port registers, so
+    // that the expected value is compared beside the macro's read pins
     logic [2:0]           check;
     logic [2:0]           expect_value;
     logic [DATA_BITS-1:0] capture;
     logic                 mismatch;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    (* keep *) always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             check <= '0;
             expect_value <= '0;
