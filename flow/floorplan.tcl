@@ -105,8 +105,9 @@ foreach {name x y orientation} $sram_places {
   }
   set master [$inst getMaster]
   set width [expr {[$master getWidth] / double([$block getDbUnitsPerMicron])}]
+  set height [expr {[$master getHeight] / double([$block getDbUnitsPerMicron])}]
   set x [string map [list west 0.0 east [expr {$core_side - $width}]] $x]
-  set y [string map [list south 0.0] $y]
+  set y [string map [list south 0.0 north [expr {$core_side - $height}]] $y]
   place_macro -macro_name $name -location [list [expr {$core_low + $x}] [expr {$core_low + $y}]] \
     -orientation $orientation -exact
 }

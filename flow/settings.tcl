@@ -9,11 +9,14 @@ set channel_density 50.0
 set channel_max_width 140.0
 
 # srams: instance, x and y of the lower left corner from the core origin, orientation;
-# west, east and south place a macro flush with that core edge. Each block's origin is the plan's
-# for a 1,500 um core scaled to this one, and the channels inside a block keep the plan's widths.
+# west, east, south and north place a macro flush with that core edge. Each block's origin is the
+# plan's for a 1,500 um core scaled to this one, and the channels inside a block keep the plan's
+# widths, except that the state block is flush with the north edge as well: a strip of rows above
+# stateA filled with logic whose nets ran below stateB, and global routing overflowed over the
+# state block and west of it. stateB keeps the 130.42 um state channel below stateA.
 set sram_places {
-  u_core.u_state_port_a.u_sram.u_macro        west   1455.92  R0
-  u_core.u_state_port_b.u_sram.u_macro        west   1206.7   MX
+  u_core.u_state_port_a.u_sram.u_macro        west   north    R0
+  u_core.u_state_port_b.u_sram.u_macro        west   1385.94  MX
   u_core.u_measurement.u_sram.u_macro         east   340.26   R0
   u_core.u_scheduler.u_sram.u_macro           east   south    MX
   u_core.u_sample_buffer.u_sbuf_a0.u_macro    467.71 817.52   R0

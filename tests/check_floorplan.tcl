@@ -5,8 +5,8 @@ set target_chains 6
 set chain_balance 0.05
 set keepout_fraction 0.2
 set sram_targets {
-  u_core.u_state_port_a.u_sram.u_macro      R0 west  1455.92
-  u_core.u_state_port_b.u_sram.u_macro      MX west  1206.7
+  u_core.u_state_port_a.u_sram.u_macro      R0 west  north
+  u_core.u_state_port_b.u_sram.u_macro      MX west  1385.94
   u_core.u_measurement.u_sram.u_macro       R0 east  340.26
   u_core.u_scheduler.u_sram.u_macro         MX east  0.0
   u_core.u_sample_buffer.u_sbuf_a0.u_macro  R0 467.71 817.52
@@ -82,20 +82,25 @@ foreach {name orientation x y} $sram_targets {
   set low_x [expr {[$box xMin] / $dbu - $core_low_x}]
   set low_y [expr {[$box yMin] / $dbu - $core_low_y}]
   set high_x [expr {[$box xMax] / $dbu - $core_low_x}]
+  set high_y [expr {[$box yMax] / $dbu - $core_low_y}]
   set width [expr {$core_high_x - $core_low_x}]
+  set height [expr {$core_high_y - $core_low_y}]
   switch $x {
     west {set x_ok [expr {abs($low_x) < 0.01}]}
     east {set x_ok [expr {abs($high_x - $width) < 0.01}]}
     default {set x_ok [expr {abs($low_x - $x) < 0.01}]}
   }
-  set y_ok [expr {abs($low_y - $y) < 0.01}]
+  switch $y {
+    north {set y_ok [expr {abs($high_y - $height) < 0.01}]}
+    default {set y_ok [expr {abs($low_y - $y) < 0.01}]}
+  }
   verdict "sram $name [$inst getOrient] at [format {%.2f %.2f} $low_x $low_y]" \
     [expr {[$inst getOrient] eq $orientation && $x_ok && $y_ok && [$inst getPlacementStatus] in {FIRM LOCKED}}] \
     "plan $orientation at $x $y"
   set index [lsearch -exact $sram_places $name]
   lassign [lrange $sram_places [expr {$index + 1}] [expr {$index + 3}]] set_x set_y set_orientation
   set set_x [string map [list west 0.0 east [expr {$width - ($high_x - $low_x)}]] $set_x]
-  set set_y [string map [list south 0.0] $set_y]
+  set set_y [string map [list south 0.0 north [expr {$height - ($high_y - $low_y)}]] $set_y]
   verdict "sram $name as set" [expr {$index >= 0 && $set_orientation eq [$inst getOrient]
     && abs($set_x - $low_x) < 0.01 && abs($set_y - $low_y) < 0.01}] "settings $set_orientation at $set_x $set_y"
 }
