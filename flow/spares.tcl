@@ -62,8 +62,13 @@ foreach row [$block getRows] {
   dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
 }
 
-# the legalizer keeps cells out of the channels' partial blockages too, so they count as taken
-set boxes [lmap blockage [$block getBlockages] {$blockage getBBox}]
+# hard blockages count as taken; the channels' soft blockages take cells after global placement
+set boxes {}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    lappend boxes [$blockage getBBox]
+  }
+}
 foreach inst [$block getInsts] {
   if {[$inst isPlaced]} {
     lappend boxes [$inst getBBox]
@@ -155,17 +160,18 @@ proc tie_pin {cluster level} {
   dict get $ties $level
 }
 
-set spare_count 0
-set tie_count 0
-set dont_touch {}
-set clocked {}
-foreach {i j x y} $points {
-  set cluster x${i}y${j}
-  set target [list [expr {round(($core_x + $x) * $dbu)}] [expr {round(($core_y + $y) * $dbu)}]]
-  set ties [dict create]
+proc add_cluster {cluster x y} {
+  global block db cluster_cells held_high ties target dont_touch clocked spare_count tie_count centers
+  set target [list $x $y]
+  set ties [dict create countlow 0 counthigh 0]
+  set x_sum 0.0
+  set y_sum 0.0
   foreach {cell master} $cluster_cells {
     set inst [odb::dbInst_create $block [$db findMaster $master] spare_${cluster}_$cell]
     place_near $inst {*}$target
+    set box [$inst getBBox]
+    set x_sum [expr {$x_sum + [$box xCenter]}]
+    set y_sum [expr {$y_sum + [$box yCenter]}]
     foreach iterm [$inst getITerms] {
       if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
         dict lappend clocked $cluster $iterm
@@ -179,7 +185,77 @@ foreach {i j x y} $points {
     incr spare_count
   }
   incr tie_count [expr {[dict get $ties countlow] + [dict get $ties counthigh]}]
+  set size [expr {[llength $cluster_cells] / 2}]
+  dict set centers $cluster [list [expr {$x_sum / $size}] [expr {$y_sum / $size}]]
 }
+
+set spare_count 0
+set tie_count 0
+set dont_touch {}
+set clocked {}
+set centers [dict create]
+foreach {i j x y} $points {
+  add_cluster x${i}y${j} [expr {round(($core_x + $x) * $dbu)}] [expr {round(($core_y + $y) * $dbu)}]
+}
+
+# clusters whose grid point fell on an sram sit beside it, so further clusters go to the farthest
+# points that can hold a cell until every one is within reach; points inside an sram or the
+# keep-out hold no logic to patch
+set sram_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    lappend sram_boxes [$inst getBBox]
+  }
+}
+set spare_reach [expr {150.0 * $dbu}]
+set spare_step [expr {round(10.0 * $dbu)}]
+set nearest [dict create]
+for {set x [$core xMin]} {$x <= [$core xMax]} {incr x $spare_step} {
+  for {set y [$core yMin]} {$y <= [$core yMax]} {incr y $spare_step} {
+    if {$x >= [$core xMin] + $keepout_low * $dbu && $y >= [$core yMin] + $keepout_low * $dbu} {
+      continue
+    }
+    set inside 0
+    foreach box $sram_boxes {
+      if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+        set inside 1
+        break
+      }
+    }
+    if {$inside} {
+      continue
+    }
+    set distance Inf
+    dict for {cluster center} $centers {
+      lassign $center cx cy
+      set distance [expr {min($distance, hypot($x - $cx, $y - $cy))}]
+    }
+    dict set nearest [list $x $y] $distance
+  }
+}
+set extra 0
+while 1 {
+  set worst 0.0
+  dict for {point distance} $nearest {
+    if {$distance > $worst} {
+      set worst $distance
+      set worst_point $point
+    }
+  }
+  if {$worst <= $spare_reach} {
+    break
+  }
+  if {[incr extra] > 40} {
+    error "spares: [format %.1f [expr {$worst / $dbu}]] um from a cluster after 40 added clusters"
+  }
+  add_cluster extra$extra {*}$worst_point
+  lassign [dict get $centers extra$extra] cx cy
+  dict for {point distance} $nearest {
+    lassign $point x y
+    dict set nearest $point [expr {min($distance, hypot($x - $cx, $y - $cy))}]
+  }
+}
+puts [format "spares: %d clusters added for coverage, farthest cell site %.1f um from a cluster" $extra [expr {$worst / $dbu}]]
 
 # the spare flops and clock gate hang on a buffer of their own from the nearest core_clk leaf buffer
 # with a load to spare, since a tied clock pin would leave them unclocked for the timer

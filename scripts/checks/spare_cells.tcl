@@ -67,13 +67,28 @@ foreach cluster [lsort -dictionary [dict keys $members]] {
     }
     dict incr found $role
 
-    # every input held by a tie cell or a supply net
+    # every input held by a tie cell or a supply net, except a clock pin, which must be driven
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
       if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND}} {
         continue
       }
       set net [$iterm getNet]
+      if {[$mterm getName] eq "CLK"} {
+        set driven 0
+        if {$net ne "NULL"} {
+          foreach driver [$net getITerms] {
+            if {[[$driver getMTerm] getIoType] eq "OUTPUT"
+                && ![regexp $tie_pattern [[[$driver getInst] getMaster] getName]]} {
+              set driven 1
+            }
+          }
+        }
+        if {!$driven} {
+          lappend problems "[$inst getName]/CLK has no clock driver"
+        }
+        continue
+      }
       set tied 0
       if {$net ne "NULL"} {
         if {[$net getSigType] in {POWER GROUND}} {
@@ -117,7 +132,17 @@ if {$map_file ne ""} {
   close $channel
 }
 
-# coverage: every grid point outside the keep-out near a cluster
+# coverage: every grid point outside the keep-out and the srams near a cluster; points inside an
+# sram are reported, not judged, since no cell can sit there
+set sram_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    set box [$inst getBBox]
+    lappend sram_boxes [list [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] \
+      [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]]
+  }
+}
+set sram_worst 0.0
 set core [$block getCoreArea]
 set x_low [expr {double([$core xMin]) / $dbu}]
 set y_low [expr {double([$core yMin]) / $dbu}]
@@ -142,6 +167,17 @@ for {set x $x_low} {$x <= $x_high + 1e-6} {set x [expr {$x + $step_um}]} {
         set nearest $distance
         set nearest_cluster $cluster
       }
+    }
+    set inside 0
+    foreach box $sram_boxes {
+      lassign $box bx1 by1 bx2 by2
+      if {$x > $bx1 && $x < $bx2 && $y > $by1 && $y < $by2} {
+        set inside 1
+      }
+    }
+    if {$inside} {
+      set sram_worst [expr {max($sram_worst, $nearest)}]
+      continue
     }
     if {$nearest > $reach_um} {
       incr missed
@@ -168,9 +204,9 @@ foreach problem $problems {
   puts "spare_cells: $problem"
 }
 
-set figure [format "%d clusters, %s spare cells of %s cells = %.2f%%; farthest point (%.0f, %.0f) is %.1f um from cluster %s (reach %.0f um)" \
+set figure [format "%d clusters, %s spare cells of %s cells = %.2f%%; farthest point (%.0f, %.0f) is %.1f um from cluster %s (reach %.0f um); inside srams up to %.1f um" \
   [dict size $centers] [grouped $spare_count] [grouped $cell_count] $share_pct \
-  {*}$worst_point $worst_distance $worst_cluster $reach_um]
+  {*}$worst_point $worst_distance $worst_cluster $reach_um $sram_worst]
 if {[llength $problems] > 0} {
   fail "$figure; faults: [llength $problems], first [lindex $problems 0]"
 }

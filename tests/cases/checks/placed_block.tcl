@@ -70,8 +70,8 @@ proc connect {inst pin net} {
   [$inst findITerm $pin] connect $net
 }
 
-# one spare cluster with its inputs on two tie cells
-proc add_cluster {block cluster x_um y_um {open_pin ""}} {
+# one spare cluster with its inputs on two tie cells and its clock pins on a buffer
+proc add_cluster {block cluster x_um y_um {open_pin ""} {tied_clock 0}} {
   set cells {
     inv0 sg13g2_inv_1 inv1 sg13g2_inv_1 nand0 sg13g2_nand2_1 nand1 sg13g2_nand2_1
     nor0 sg13g2_nor2_1 nor1 sg13g2_nor2_1 buf0 sg13g2_buf_1 buf1 sg13g2_buf_1
@@ -84,6 +84,12 @@ proc add_cluster {block cluster x_um y_um {open_pin ""}} {
   connect [add_cell $block ${prefix}tielo sg13g2_tielo $x $y_um] L_LO $low
   set x [expr {$x + 2.4}]
   connect [add_cell $block ${prefix}tiehi sg13g2_tiehi $x $y_um] L_HI $high
+  set clock [odb::dbNet_create $block ${prefix}clock]
+  set x [expr {$x + 2.4}]
+  set buffer [add_cell $block clock_$prefix sg13g2_buf_2 $x $y_um]
+  connect $buffer A $low
+  connect $buffer X $clock
+  set x [expr {$x + 2.4}]
   foreach {name master_name} $cells {
     set x [expr {$x + 2.4}]
     set inst [add_cell $block $prefix$name $master_name $x $y_um]
@@ -96,13 +102,17 @@ proc add_cluster {block cluster x_um y_um {open_pin ""}} {
       if {"$name/[$mterm getName]" eq $open_pin} {
         continue
       }
-      $iterm connect [expr {[$mterm getName] eq "RESET_B" ? $high : $low}]
+      if {[$mterm getName] eq "CLK" && !$tied_clock} {
+        $iterm connect $clock
+      } else {
+        $iterm connect [expr {[$mterm getName] eq "RESET_B" ? $high : $low}]
+      }
     }
   }
 }
 
 # clusters on a 150 um grid, none in the keep-out
-proc add_clusters {block {skip {}} {open_pin {}}} {
+proc add_clusters {block {skip {}} {open_pin {}} {tied_clock 0}} {
   set core [$block getCoreArea]
   set cluster 0
   foreach row {0 1 2 3} {
@@ -116,7 +126,7 @@ proc add_clusters {block {skip {}} {open_pin {}}} {
       }
       set x [expr {[$core xMin] / 1000.0 + 75 + 150 * $column}]
       set y [expr {[$core yMin] / 1000.0 + 75 + 150 * $row}]
-      add_cluster $block $cluster $x $y [expr {$cluster == 6 ? $open_pin : ""}]
+      add_cluster $block $cluster $x $y [expr {$cluster == 6 ? $open_pin : ""}] [expr {$cluster == 6 && $tied_clock}]
     }
   }
 }

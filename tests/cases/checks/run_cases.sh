@@ -21,7 +21,7 @@ expect() {
 }
 
 mkdir -p "$built"
-for fixture in decap_good decap_short spare_good spare_gap spare_untied utilization_good utilization_high supply_grid; do
+for fixture in decap_good decap_short spare_good spare_gap spare_untied spare_clock_tied utilization_good utilization_high supply_grid; do
   if ! openroad -exit -no_init -no_splash "$cases/$fixture.tcl" >"$built/$fixture.log" 2>&1; then
     echo "WRONG: $cases/$fixture.tcl did not build (see $built/$fixture.log)"
     wrong=$((wrong + 1))
@@ -43,6 +43,7 @@ expect fail $checks/odb_check decap_share $built/decap_short.odb
 expect pass $checks/odb_check spare_cells $built/spare_good.odb --map $built/spare_good.map.csv
 expect fail $checks/odb_check spare_cells $built/spare_gap.odb
 expect fail $checks/odb_check spare_cells $built/spare_untied.odb
+expect fail $checks/odb_check spare_cells $built/spare_clock_tied.odb
 
 expect pass $checks/odb_check utilization $built/utilization_good.odb
 expect fail $checks/odb_check utilization $built/utilization_high.odb
