@@ -120,6 +120,29 @@ early_check: $(FLOW)/3_2_scan_stitch.odb
 own_check_cases:
 	tests/cases/checks/run_cases.sh
 
+# full sign-off on the final layout, then the project's own checks on the same results; both run
+# even when the first fails, and the target fails if either does
+SIGNOFF_OUT = build/signoff
+.PHONY: signoff signoff_run own_checks
+signoff: gds
+	status=0; \
+	$(MAKE) signoff_run || status=1; \
+	$(MAKE) own_checks || status=1; \
+	exit $$status
+
+signoff_run:
+	$(SIGNOFF) --out $(SIGNOFF_OUT) -j 8
+
+own_checks:
+	status=0; \
+	$(PYTHON) scripts/checks/scan_shift.py --netlist $(FLOW)/6_final.v --chains $(FLOW)/scan_chains.txt || status=1; \
+	$(PYTHON) scripts/checks/reset_xcheck.py --netlist $(FLOW)/6_final.v || status=1; \
+	$(PYTHON) scripts/checks/current_density.py --ir $(SIGNOFF_OUT)/ir --odb $(FLOW)/6_final.odb || status=1; \
+	scripts/checks/odb_check decap_share $(FLOW)/6_final.odb || status=1; \
+	scripts/checks/odb_check spare_cells $(FLOW)/6_final.odb || status=1; \
+	scripts/checks/odb_check utilization $(FLOW)/3_1_global_place.odb || status=1; \
+	exit $$status
+
 # the long checks run side by side: sign-off on four cores, the flow on eight
 ci:
 	$(MAKE) -j 4 model_test function_check flow_ci own_check_cases

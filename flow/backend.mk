@@ -1,5 +1,5 @@
 # clock tree to gds, each stage from the previous database; runs repeat exactly at a fixed thread count
-BACKEND_THREADS = 6
+BACKEND_THREADS = 8
 BACKEND_OPENROAD = openroad -exit -no_init -threads $(BACKEND_THREADS)
 BACKEND_SETTINGS = flow/settings.tcl flow/common.tcl flow/corners.tcl $(CONSTRAINTS)
 TIMING_MODES = func shift bist

@@ -112,7 +112,7 @@ def dump_shapes(database, out_path, timeout):
 
 def main():
     parser = argparse.ArgumentParser(description="supply current density against the LEF's DC limits")
-    parser.add_argument("--ir", default="build/signoff/doris/ir", help="folder with NET.current.csv files")
+    parser.add_argument("--ir", default="build/signoff/ir", help="folder with NET.current.csv files")
     parser.add_argument("--odb", default="build/flow/6_final.odb")
     parser.add_argument("--lef", default=os.path.expandvars("$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef"))
     parser.add_argument("--scale", type=float, default=1.25, help="load over the workload's")
