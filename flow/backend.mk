@@ -5,7 +5,7 @@ BACKEND_SETTINGS = flow/settings.tcl flow/common.tcl flow/corners.tcl $(CONSTRAI
 TIMING_MODES = func shift bist
 KLAYOUT = QT_QPA_PLATFORM=offscreen klayout
 
-.PHONY: cts spares global_route decap detail_route fill final gds backend check_keepout
+.PHONY: cts spares global_route decap detail_route route_repair fill final gds backend check_keepout
 
 # setup at slow and hold at both corners in every mode, after each stage
 $(FLOW)/reports/timing_%_func.rpt: $(FLOW)/%.odb flow/stage_timing.tcl $(BACKEND_SETTINGS)
@@ -47,8 +47,13 @@ detail_route: $(FLOW)/5_3_route.odb $(FLOW)/reports/timing_5_3_route_func.rpt
 $(FLOW)/5_3_route.odb: $(FLOW)/5_2_decap.odb flow/detail_route.tcl
 	$(BACKEND_OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_3_route.log
 
+# setup and hold repair on extracted parasitics, and the router again for the nets it touched
+route_repair: $(FLOW)/5_3_repair.odb $(FLOW)/reports/timing_5_3_repair_func.rpt
+$(FLOW)/5_3_repair.odb: $(FLOW)/5_3_route.odb flow/route_repair.tcl
+	$(BACKEND_OPENROAD) flow/route_repair.tcl 2>&1 | tee $(LOGS)/5_3_repair.log
+
 fill: $(FLOW)/5_4_fill.odb
-$(FLOW)/5_4_fill.odb: $(FLOW)/5_3_route.odb flow/fill.tcl
+$(FLOW)/5_4_fill.odb: $(FLOW)/5_3_repair.odb flow/fill.tcl
 	$(BACKEND_OPENROAD) flow/fill.tcl 2>&1 | tee $(LOGS)/5_4_fill.log
 
 final: $(FLOW)/6_final.odb $(FLOW)/reports/timing_6_final_func.rpt
@@ -68,4 +73,4 @@ check_keepout: $(FLOW)/6_final.gds $(FLOW)/6_final.def flow/keepout.py
 	  -rd bad_file=$(FLOW)/keepout_metal3.gds -r flow/keepout.py
 	! $(KLAYOUT) -zz -rd gds_file=$(FLOW)/keepout_metal3.gds -rd def_file=$(FLOW)/6_final.def -r flow/keepout.py
 
-backend: cts spares global_route decap detail_route fill final gds
+backend: cts spares global_route decap detail_route route_repair fill final gds

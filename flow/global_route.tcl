@@ -35,12 +35,12 @@ if {[catch {global_route -congestion_iterations 100 -congestion_report_file buil
   error $message
 }
 
-# repair on global-route parasitics, then route what moved
+# electrical repair on global-route parasitics, then route what moved; setup and hold are repaired
+# after detailed routing on extracted parasitics, because the global-route estimate read hold 0.7 ns
+# worse than placement on the scan paths and hold repair on it stalled after 170 buffers
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 0.05 -verbose
 detailed_placement
 global_route -end_incremental -congestion_report_file build/flow/reports/congestion_repair.rpt
 

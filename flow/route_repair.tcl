@@ -1,0 +1,59 @@
+source flow/corners.tcl
+set clock_tree_built 1
+read_stage build/flow/5_3_route.odb
+
+set block [ord::get_db_block]
+
+# extracted parasitics for every corner
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef build/flow/5_3_route.spef
+read_spef build/flow/5_3_route.spef
+report_worst_slack -max
+report_worst_slack -min
+
+# where each cell sits and what it is, to find the nets that the repair touches
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# setup first, then hold with a margin for the difference to sign-off's extraction
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 0.03 -verbose
+detailed_placement
+check_placement -verbose
+
+# the router keeps no wire on a net whose pins moved, changed or are new
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "route repair: [dict size $touched] nets to route again"
+global_route -end_incremental -congestion_report_file build/flow/reports/congestion_route_repair.rpt
+
+set route_options [list -bottom_routing_layer Metal1 -top_routing_layer $max_routing_layer \
+  -output_drc build/flow/reports/route_repair_drc.rpt -drc_report_iter_step 10 -verbose 1]
+detailed_route {*}$route_options
+repair_antennas sg13g2_antennanp -ratio_margin 10
+detailed_route {*}$route_options
+check_antennas -report_file build/flow/reports/route_repair_antennas.rpt
+global_connect
+
+write_db build/flow/5_3_repair.odb
