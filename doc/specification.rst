@@ -908,9 +908,10 @@ widths. The front-end, loop-update and lane-field guides scale the same way.
      - process monitor, with a placement blockage and a Metal1 to Metal5 routing blockage.
        TopMetal straps cross it.
    * - state block
-     - x 0 to 784.48, y 1,206.7 to 1,574.7
-     - stateB (MX) at y 1,206.7, state channel of 130.42 um, stateA (R0) at y 1,455.92. Only the
-       SRAMs' capture and input registers and their BIST collars sit in the channel
+     - x 0 to 784.48, y 1,385.94 to 1,753.92
+     - stateB (MX) at y 1,385.94, state channel of 130.42 um, stateA (R0) flush with the north
+       edge at y 1,635.14. Only the SRAMs' capture and input registers and their BIST collars sit
+       in the channel
    * - loop update
      - east of the state block, at the state channel's mouth
      - loop update, both arbiters and the state-bus registers
@@ -935,7 +936,9 @@ widths. The front-end, loop-update and lane-field guides scale the same way.
      - lanes
 
 The regions are placement guides rather than exclusive fences, so clock and repair buffers can go
-where they are needed.
+where they are needed. The state block is flush with the north edge rather than at its scaled
+origin. With a strip of rows above stateA, the placer put logic there whose nets ran below stateB,
+and since no signal crosses a macro, global routing overflowed over the block and west of it.
 
 Channels
 --------
@@ -962,15 +965,14 @@ Channels
    * - meas to sample block
      - meas top and sbufB0, sbufB1
      - 40.22
-   * - sample block to state block
-     - sbufA0, sbufA1 and stateB
-     - 99.32
    * - core margin
      - core edge and pad row
      - 40
 
-Channels between macros are at least 40 um wide and carry soft placement blockages that cap
-their density near 50%, so the placer cannot fill them. The state channel's mouth offers about
+Channels between macros are at least 40 um wide and carry placement blockages that cap their
+density at 50% in global placement, so the placer cannot fill them. After global placement they
+become soft blockages, because the detailed placer and the tree builder treat any other blockage
+as hard and would move the capture registers and the hold buffers out of the channels. The state channel's mouth offers about
 620 horizontal tracks on Metal3 and Metal5 (130 um at a 0.42 um pitch on each), and only each
 port's registered request and one read bus per band cross it. Signals route on Metal1 to Metal5
 and never across a macro, because the Metal5 straps over the macros take those tracks.

@@ -53,7 +53,6 @@ slack in that clock's group; "overall" includes the ``spi_cs_n`` crossing (revie
      - not run
      - 3.08
      - place-1754
-
    * - SPI frame-start flag in the SPI domain, 1,753.92 um core
      - detailed placement
      - -0.30 / -0.30
