@@ -164,10 +164,20 @@ module doris_tb;
     return 10'd0;
   endfunction
 
+  // a locked adc clock rises at set times, 2.5 core periods apart, so every block starts in the
+  // same core cycle after its last sample and the bench can time the blocks cycle by cycle
+  bit adc_locked = 0;
+  real adc_next_rise = 0.0;
+
   initial begin
     forever begin
       wait (adc_index < adc_stop_at);
-      #(adc_period / 2.0);
+      if (adc_locked) begin
+        #(adc_next_rise - $realtime);
+        adc_next_rise = adc_next_rise + adc_period;
+      end else begin
+        #(adc_period / 2.0);
+      end
       adc_clk = 1'b1;
       #(ADC_DATA_DELAY);
       adc_index = adc_index + 1;
@@ -455,6 +465,36 @@ module doris_tb;
     adca_data = adc_sample(0, 0);
     adcb_data = adc_sample(1, 0);
     adc_stop_at = stop_at;
+  endtask
+
+  // locks the stopped adc clock to core_clk and runs it on. Every block's last edge then comes a
+  // quarter period after a falling edge of core_clk, however often the clock is locked again.
+  int locked_index = 0;
+  real locked_first_rise = 0.0;
+  real core_cycle_ns = 0.0;
+
+  task automatic adc_lock(input int stop_at);
+    real fall;
+    core_low_phase();
+    fall = core_fall_ns;
+    core_low_phase();
+    core_cycle_ns = core_fall_ns - fall;
+    adc_period = 2.5 * core_cycle_ns;
+    locked_index = adc_index;
+    locked_first_rise = core_fall_ns + (adc_index % 2 == 1 ? 2.75 : 2.25) * core_cycle_ns;
+    adc_next_rise = locked_first_rise;
+    adc_locked = 1;
+    adc_stop_at = stop_at;
+  endtask
+
+  function automatic real locked_edge_ns(int number);
+    return locked_first_rise + real'(number - locked_index - 1) * adc_period;
+  endfunction
+
+  task automatic adc_unlock();
+    adc_stop_now();
+    adc_locked = 0;
+    adc_period = ADC_NOMINAL_PERIOD;
   endtask
 
   // front-end output n is captured at edge 4n + 7 after the time origin

@@ -1,3 +1,64 @@
+  // reads timed against the blocks. With the adc clock locked to core_clk every block is handed
+  // over in the same cycle after its last adc edge, and a STATUS read samples SEQ_BUSY in the same
+  // cycle after its frame starts. Offsets count core cycles from a block's last adc edge to the
+  // start of a read frame.
+  task automatic wait_until(input real time_ns);
+    if (time_ns > $realtime)
+      #(time_ns - $realtime);
+  endtask
+
+  task automatic busy_at(input real start_ns, output bit busy);
+    logic [31:0] status;
+    if (start_ns < $realtime)
+      fail($sformatf("a STATUS read due at %0.0f ns could not start in time", start_ns));
+    wait_until(start_ns);
+    reg_read(REG_STATUS, status);
+    busy = status[STATUS_SEQ_BUSY];
+  endtask
+
+  // adc edge that carries the last sample of a block, counted from the time origin
+  function automatic int last_edge(int block);
+    return 2048 * (block + 1) + 3;
+  endfunction
+
+  // a read samples STATUS 282 cycles after its frame starts (the 24th SCLK edge), plus the
+  // crossing and at most 22 cycles inside the chip, and a block is handed over within 60 cycles of
+  // its last edge, so SEQ_BUSY rises between these offsets
+  localparam int BUSY_RISE_LOW = -320;
+  localparam int BUSY_RISE_HIGH = -192;
+
+  int rise_low = BUSY_RISE_LOW;
+  int rise_high = BUSY_RISE_HIGH;
+  bit rise_low_seen = 0;
+  bit rise_high_seen = 0;
+
+  function automatic bit rise_found();
+    return rise_high - rise_low == 1 && rise_low_seen && rise_high_seen;
+  endfunction
+
+  function automatic bit rise_last_read();
+    return (rise_high - rise_low == 2 && rise_low_seen && rise_high_seen) ||
+           (rise_high - rise_low == 1 && rise_low_seen != rise_high_seen);
+  endfunction
+
+  // one read at the start of a block that follows a finished one
+  task automatic rise_read(input int block);
+    int offset;
+    bit busy;
+    if (rise_high - rise_low > 1)
+      offset = rise_low + (rise_high - rise_low) / 2;
+    else
+      offset = rise_low_seen ? rise_high : rise_low;
+    busy_at(locked_edge_ns(last_edge(block)) + real'(offset) * core_cycle_ns, busy);
+    if (busy) begin
+      rise_high = offset;
+      rise_high_seen = 1;
+    end else begin
+      rise_low = offset;
+      rise_low_seen = 1;
+    end
+  endtask
+
   // every channel on both bands at the full adc rate, the power workload
   task automatic run_workload();
     logic [31:0] block_base;
@@ -10,7 +71,10 @@
     reg_read(REG_BLOCK_COUNT, block_base);
     reg_read(REG_OVERRUN_COUNT, overrun_base);
     $display("FIGURE traffic_start_ns %0d", longint'($realtime));
-    front_end_restart(SOURCE_VECTOR, vector_length);
+    front_end_restart(SOURCE_VECTOR, 0);
+    adc_lock(vector_length);
+    for (int block = 0; block < scenario_blocks(); block++)
+      rise_read(block);
     wait (adc_index >= vector_length);
     wait_idle("after the workload");
     $display("FIGURE traffic_end_ns %0d", longint'($realtime));
@@ -30,6 +94,174 @@
     reg_write(REG_LOOP_CYCLES_MAX, 32'd0);
     reg_expect(REG_BLOCK_CYCLES_MAX, 32'd0, "BLOCK_CYCLES_MAX after a write");
     reg_expect(REG_LOOP_CYCLES_MAX, 32'd0, "LOOP_CYCLES_MAX after a write");
+
+    block_cycles_timed(block_cycles);
+    status_expect_clean("after the timed blocks");
+  endtask
+
+  // the edges of an early block arrive in fewer core cycles, and the locked grid moves with it.
+  // Each period changes half a period before the edge that it starts from, because the adc
+  // process schedules every edge on the one before.
+  bit early_blocks_wanted = 0;
+  int early_block = -1;
+  real early_last_rise = 0.0;
+
+  task automatic adc_early_block(input int block, input int cycles);
+    real first_rise;
+    real last_rise;
+    real period;
+    first_rise = locked_edge_ns(last_edge(block - 1));
+    wait_until(first_rise - 0.5 * adc_period);
+    if (!early_blocks_wanted)
+      return;
+    period = real'(cycles) * core_cycle_ns / 2048.0;
+    last_rise = first_rise + real'(cycles) * core_cycle_ns;
+    adc_period = period;
+    early_block = block;
+    early_last_rise = last_rise;
+    wait_until(last_rise - 0.5 * period);
+    adc_period = 2.5 * core_cycle_ns;
+    locked_index = last_edge(block) - 1;
+    locked_first_rise = last_rise;
+  endtask
+
+  // reads at the end of a block, placed against the count that the block leaves in
+  // BLOCK_CYCLES_MAX. A bracket holds the offsets, less the rise and the count, at which SEQ_BUSY
+  // was last seen high and first seen low.
+  typedef struct {
+    int busy;
+    int idle;
+  } bracket_t;
+
+  function automatic bit bracket_closed(bracket_t bracket);
+    return bracket.idle - bracket.busy <= 1;
+  endfunction
+
+  // reads go where a count that starts on either cycle of the hand-over would end
+  function automatic int next_target(bracket_t bracket);
+    if (bracket.busy < -100)
+      return bracket.idle < 1 ? bracket.idle - 1 : -1;
+    if (bracket.idle > 100)
+      return bracket.busy > -3 ? bracket.busy + 1 : -1;
+    return bracket.busy + (bracket.idle - bracket.busy) / 2;
+  endfunction
+
+  task automatic end_read(input int block, input logic [31:0] guess, inout bracket_t bracket,
+                          output logic [31:0] cycles);
+    real edge_ns;
+    int offset;
+    int relative;
+    bit busy;
+    edge_ns = locked_edge_ns(last_edge(block));
+    wait_until(edge_ns + 200.0 * core_cycle_ns);
+    reg_write(REG_BLOCK_CYCLES_MAX, 32'd0);
+    offset = rise_high + int'(guess) + next_target(bracket);
+    busy_at(edge_ns + real'(offset) * core_cycle_ns, busy);
+    reg_read(REG_BLOCK_CYCLES_MAX, cycles);
+    if (cycles == 32'd0) begin
+      fail($sformatf("block %0d left BLOCK_CYCLES_MAX at 0", block));
+      cycles = guess;
+      return;
+    end
+    relative = offset - rise_high - int'(cycles);
+    if (busy && relative > bracket.busy)
+      bracket.busy = relative;
+    if (!busy && relative < bracket.idle)
+      bracket.idle = relative;
+  endtask
+
+  // a wait of 10 to 18 cycles keeps an early hand-over inside the epilogue, which holds the
+  // stores of pass 7 and at least one loop update of 15 cycles or more
+  localparam int EARLY_BLOCK_WAIT = 10;
+
+  // BLOCK_CYCLES_MAX against the time that SEQ_BUSY stays high
+  task automatic block_cycles_timed(input logic [31:0] normal_cycles);
+    logic [31:0] cycles;
+    logic [31:0] early_cycles;
+    logic [31:0] overruns_before;
+    logic [31:0] overruns;
+    bracket_t normal;
+    bracket_t early;
+    int block;
+    int next_early;
+    int gap;
+
+    // noise from a later block on, the channels tracking with one-block integrations
+    if (scenario_registers[REG_INTEG_BLOCKS] != 32'd1 ||
+        (scenario_registers[REG_CHANNEL_ENABLE] & 32'h0008_8888) == 0)
+      fail("the timed blocks need one-block integrations and a channel served in pass 7");
+    reg_read(REG_OVERRUN_COUNT, overruns_before);
+    adc_source = SOURCE_NOISE;
+    block = (adc_index + 1024 - 3) / 2048;
+    adc_lock(last_edge(block + 24));
+
+    // From the block after the last read of the rise, every third block is early. It is handed
+    // over in the epilogue of the block before, waits, and still counts from its hand-over. The
+    // gap is a whole number of reserved-slot periods, so that every block meets the slots alike.
+    gap = (int'(normal_cycles) - 1 - EARLY_BLOCK_WAIT) / 8 * 8;
+    for (int i = 0; i < 4 && !early_blocks_wanted; i++) begin
+      if (rise_found() || rise_last_read()) begin
+        next_early = block + 1;
+        early_blocks_wanted = 1;
+        fork
+          for (int e = next_early; early_blocks_wanted; e = e + 3)
+            adc_early_block(e, gap);
+        join_none
+      end
+      if (!rise_found()) begin
+        rise_read(block);
+        block = block + 1;
+      end
+    end
+    if (!rise_found()) begin
+      fail($sformatf("SEQ_BUSY did not rise between reads at offsets %0d and %0d", BUSY_RISE_LOW,
+                     BUSY_RISE_HIGH));
+      early_blocks_wanted = 0;
+      adc_unlock();
+      return;
+    end
+
+    // a count may start on either cycle of the hand-over, so early blocks are held to the same
+    // terms as the normal ones read between them
+    normal = '{busy: -1000, idle: 1000};
+    early = '{busy: -1000, idle: 1000};
+    early_cycles = normal_cycles + normal_cycles - 1 - gap;
+    block = next_early;
+    for (int i = 0; i < 10 && !(bracket_closed(normal) && bracket_closed(early)); i++) begin
+      if (early_blocks_wanted && block == next_early) begin
+        if (early_block != block)
+          fail($sformatf("block %0d was not made early", block));
+        wait_until(early_last_rise);
+        end_read(block, early_cycles, early, cycles);
+        early_cycles = cycles;
+        next_early = next_early + 3;
+        if (bracket_closed(early))
+          early_blocks_wanted = 0;
+      end else if (!(early_blocks_wanted && block + 1 == next_early)) begin
+        end_read(block, normal_cycles, normal, cycles);
+        normal_cycles = cycles;
+      end
+      block = block + 1;
+    end
+    early_blocks_wanted = 0;
+
+    if (normal.idle - normal.busy != 1)
+      fail($sformatf("SEQ_BUSY did not end within a cycle, with BLOCK_CYCLES_MAX %0d", normal_cycles));
+    else if (normal.idle < -1 || normal.idle > 0)
+      fail($sformatf("SEQ_BUSY high for %0d cycles, with BLOCK_CYCLES_MAX %0d", int'(normal_cycles) +
+                     normal.idle, normal_cycles));
+    if (early.idle - early.busy != 1)
+      fail($sformatf("SEQ_BUSY of an early block did not end within a cycle, with BLOCK_CYCLES_MAX %0d",
+                     early_cycles));
+    else if (early.idle != normal.idle)
+      fail($sformatf("an early block ended %0d cycles off its BLOCK_CYCLES_MAX (%0d), other blocks %0d",
+                     early.idle, early_cycles, normal.idle));
+    note($sformatf("SEQ_BUSY from offset %0d for %0d cycles with BLOCK_CYCLES_MAX %0d, early blocks %0d",
+                   rise_high, int'(normal_cycles) + normal.idle, normal_cycles, early_cycles));
+    reg_read(REG_OVERRUN_COUNT, overruns);
+    check32("OVERRUN_COUNT after blocks handed over in an epilogue", overruns, overruns_before);
+    adc_unlock();
+    wait_idle("after the timed blocks");
   endtask
 
   // one-block integrations, each NCO update checked against the sums it came from
@@ -88,6 +320,17 @@
       reg_read(REG_LOOP_CYCLES_MAX, loop_cycles);
       if (loop_cycles == 0 || loop_cycles > 32)
         fail($sformatf("LOOP_CYCLES_MAX %0d after block %0d", loop_cycles, block));
+
+      // a tracking reset between blocks, after which the records carry the channels on
+      if (block == 1) begin
+        control = control | CONTROL_TRACK_RESET;
+        reg_write(REG_CONTROL, control);
+        control = control & ~CONTROL_TRACK_RESET;
+        reg_write(REG_CONTROL, control);
+        reg_expect(REG_LOOP_CYCLES_MAX, 32'd0, "LOOP_CYCLES_MAX after TRACK_RESET");
+        reg_expect(REG_BLOCK_CYCLES_MAX, 32'd0, "BLOCK_CYCLES_MAX after TRACK_RESET");
+        reg_write(REG_CHANNEL_ENABLE, scenario_registers[REG_CHANNEL_ENABLE]);
+      end
     end
     if (updates == 0)
       fail("the loop scenario enables no channel");
