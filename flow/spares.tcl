@@ -170,8 +170,8 @@ proc add_cluster {cluster x y} {
     set inst [odb::dbInst_create $block [$db findMaster $master] spare_${cluster}_$cell]
     place_near $inst {*}$target
     set box [$inst getBBox]
-    set x_sum [expr {$x_sum + [$box xCenter]}]
-    set y_sum [expr {$y_sum + [$box yCenter]}]
+    set x_sum [expr {$x_sum + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y_sum [expr {$y_sum + ([$box yMin] + [$box yMax]) / 2.0}]
     foreach iterm [$inst getITerms] {
       if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
         dict lappend clocked $cluster $iterm
@@ -217,7 +217,7 @@ for {set x [$core xMin]} {$x <= [$core xMax]} {incr x $spare_step} {
     }
     set inside 0
     foreach box $sram_boxes {
-      if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
         set inside 1
         break
       }
@@ -250,6 +250,7 @@ while 1 {
   }
   add_cluster extra$extra {*}$worst_point
   lassign [dict get $centers extra$extra] cx cy
+  puts [format "spares: extra%d for (%.1f, %.1f) at (%.1f, %.1f)" $extra {*}[lmap v $worst_point {expr {$v / $dbu}}] [expr {$cx / $dbu}] [expr {$cy / $dbu}]]
   dict for {point distance} $nearest {
     lassign $point x y
     dict set nearest $point [expr {min($distance, hypot($x - $cx, $y - $cy))}]

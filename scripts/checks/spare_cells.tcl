@@ -171,7 +171,7 @@ for {set x $x_low} {$x <= $x_high + 1e-6} {set x [expr {$x + $step_um}]} {
     set inside 0
     foreach box $sram_boxes {
       lassign $box bx1 by1 bx2 by2
-      if {$x > $bx1 && $x < $bx2 && $y > $by1 && $y < $by2} {
+      if {$x >= $bx1 && $x <= $bx2 && $y >= $by1 && $y <= $by2} {
         set inside 1
       }
     }
