@@ -186,9 +186,11 @@ the ADC clock. The eight passes of a block must end within 4,864 core cycles, wh
 5,120. The 5% margin absorbs the difference between the nominal and the actual ratio of the two
 asynchronous clocks and the latency of the FIFO crossing, so the sequencer has always released
 its bank before the writer completes the next block. ``block_cycles`` is the number of core
-cycles from the block's start to the end of its epilogue. BLOCK_CYCLES_MAX holds the worst since
-reset, the bench prints it as ``FIGURE block_cycles``, and the goal ``bench_max_block_cycles`` is
-at most 4,864.
+cycles from the block's hand-over to the sequencer to the end of its epilogue. A block that
+completes while the previous block's epilogue runs is handed over at once and its count starts
+then, so its wait for the epilogue counts in its own figure. SEQ_BUSY is high over the same
+interval to within one cycle. BLOCK_CYCLES_MAX holds the worst since reset, the bench prints it
+as ``FIGURE block_cycles``, and the goal ``bench_max_block_cycles`` is at most 4,864.
 
 Passes
 ------
@@ -875,6 +877,25 @@ the keep-out, which takes a fifth of L each way and so 4% of the core area.
 The plan's 1,500 um side rested on an estimate of 31,000 cells (0.58 mm2). The measured netlist
 has about 48,000 logic cells at NUM_LANES = 3, so the outline was set again from the measured
 area, as the plan provides for at RTL freeze.
+
+The RTL is frozen at commit 6ba85e4 (each BIST collar keeps its own registers). Its measured area
+at placement start fixes the outline below, and a later change to the RTL needs a reason from a
+report, a review finding or a failing test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Outline
+     - Value
+   * - core
+     - 1,753.92 x 1,753.92 um, origin (362.88, 362.88)
+   * - die
+     - 2,479.68 x 2,479.68 um, die_area_um2 = 6,148,813
+   * - keep-out
+     - 350.78 x 350.78 um in the core's north-east corner
+   * - utilization at placement start
+     - 51.3% (cells and macros over the core less the keep-out)
 
 Around the core lie a core margin of 42.88 um (the core origin is rounded up to the 30.24 um
 grid), the pad row of 180 um and 140 um for the bond pads and the seal ring, so the die side is
