@@ -1,6 +1,9 @@
 # clock tree to gds, each stage from the previous database; runs repeat exactly at a fixed thread count
 BACKEND_THREADS = 8
 BACKEND_OPENROAD = openroad -exit -no_init -threads $(BACKEND_THREADS)
+# detailed routing alone runs while nothing else does
+ROUTE_THREADS = 12
+ROUTE_OPENROAD = openroad -exit -no_init -threads $(ROUTE_THREADS)
 BACKEND_SETTINGS = flow/settings.tcl flow/common.tcl flow/corners.tcl $(CONSTRAINTS)
 TIMING_MODES = func shift bist
 KLAYOUT = QT_QPA_PLATFORM=offscreen klayout
@@ -45,16 +48,19 @@ $(FLOW)/5_2_decap.odb: $(FLOW)/5_1_grt.odb flow/decap.tcl scripts/checks/decap_s
 
 detail_route: $(FLOW)/5_3_route.odb $(FLOW)/reports/timing_5_3_route_func.rpt
 $(FLOW)/5_3_route.odb: $(FLOW)/5_2_decap.odb flow/detail_route.tcl
-	$(BACKEND_OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_3_route.log
+	$(ROUTE_OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_3_route.log
 
 # setup and hold repair on extracted parasitics, and the router again for the nets it touched
 route_repair: $(FLOW)/5_3_repair.odb $(FLOW)/reports/timing_5_3_repair_func.rpt
 $(FLOW)/5_3_repair.odb: $(FLOW)/5_3_route.odb flow/route_repair.tcl
 	$(BACKEND_OPENROAD) flow/route_repair.tcl 2>&1 | tee $(LOGS)/5_3_repair.log
 
+# ROUTE_REPAIR=0 fills the routed database as it is, for a first GDS without the repair
+ROUTE_REPAIR ?= 1
+FILL_INPUT = $(if $(filter 1,$(ROUTE_REPAIR)),5_3_repair,5_3_route)
 fill: $(FLOW)/5_4_fill.odb
-$(FLOW)/5_4_fill.odb: $(FLOW)/5_3_repair.odb flow/fill.tcl
-	$(BACKEND_OPENROAD) flow/fill.tcl 2>&1 | tee $(LOGS)/5_4_fill.log
+$(FLOW)/5_4_fill.odb: $(FLOW)/$(FILL_INPUT).odb flow/fill.tcl
+	FILL_INPUT=$(FILL_INPUT) $(BACKEND_OPENROAD) flow/fill.tcl 2>&1 | tee $(LOGS)/5_4_fill.log
 
 final: $(FLOW)/6_final.odb $(FLOW)/reports/timing_6_final_func.rpt
 $(FLOW)/6_final.odb: $(FLOW)/5_4_fill.odb flow/final.tcl

@@ -2,14 +2,20 @@ source flow/corners.tcl
 set clock_tree_built 1
 read_stage build/flow/5_2_decap.odb
 
-# signals on Metal1 to Metal5; the grid holds Metal5 over the srams and both top metals
-set route_options [list -bottom_routing_layer Metal1 -top_routing_layer $max_routing_layer \
-  -output_drc build/flow/reports/route_drc.rpt -drc_report_iter_step 10 -verbose 1]
+# the router's passes are bounded, so that a first layout is always written; its report lists
+# what is left
+set route_iterations 20
+set antenna_rounds 1
+
+# signals on Metal2 to Metal5 (set_routing_layers), pin access on Metal1; the grid holds Metal5
+# over the srams and both top metals
+set route_options [list -output_drc build/flow/reports/route_drc.rpt -drc_report_iter_step 10 -verbose 1 \
+  -droute_end_iter $route_iterations]
 detailed_route {*}$route_options
 
 # antennas that routing left: diodes, and the router again for the nets that moved
 set rounds 0
-while {[check_antennas] && $rounds < 3} {
+while {[check_antennas] && $rounds < $antenna_rounds} {
   repair_antennas sg13g2_antennanp -ratio_margin 10
   detailed_route {*}$route_options
   incr rounds

@@ -1,6 +1,6 @@
 source flow/corners.tcl
 set clock_tree_built 1
-read_stage build/flow/5_3_repair.odb
+read_stage build/flow/$::env(FILL_INPUT).odb
 
 # plain fill in the gaps that decap left
 filler_placement -prefix FILLER_ {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -22,11 +22,12 @@ proc save_congestion {} {
   save_image -width 2000 {*}$picture build/flow/reports/global_route_congestion.png
 }
 
-# track reserve, most on Metal2, which carries the pin access; the larger reserve that speeds up
-# detailed routing (0.65, 0.5 and 0.15) more than doubled the overflow beside the state block
-set_global_routing_layer_adjustment Metal2 0.3
-set_global_routing_layer_adjustment Metal3 0.2
-set_global_routing_layer_adjustment Metal4-$max_routing_layer 0.1
+# track reserve, most on Metal2, which carries the pin access; with 0.3, 0.2 and 0.1 the global
+# route used 27% of Metal2 and 9% of Metal4, and detailed routing met 35,000 violations after its
+# first pass (mostly Metal2 shorts) and took 25 minutes a pass
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-$max_routing_layer 0.15
 
 # a route with overflow still leaves its pictures behind
 pin_access

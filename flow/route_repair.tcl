@@ -48,8 +48,7 @@ dict for {name net} $touched {
 puts "route repair: [dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file build/flow/reports/congestion_route_repair.rpt
 
-set route_options [list -bottom_routing_layer Metal1 -top_routing_layer $max_routing_layer \
-  -output_drc build/flow/reports/route_repair_drc.rpt -drc_report_iter_step 10 -verbose 1]
+set route_options [list -output_drc build/flow/reports/route_repair_drc.rpt -drc_report_iter_step 10 -verbose 1]
 detailed_route {*}$route_options
 repair_antennas sg13g2_antennanp -ratio_margin 10
 detailed_route {*}$route_options
