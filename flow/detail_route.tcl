@@ -3,9 +3,9 @@ set clock_tree_built 1
 read_stage build/flow/5_2_decap.odb
 
 # the router's passes are bounded, so that a first layout is always written; its report lists
-# what is left
-set route_iterations 20
-set antenna_rounds 1
+# what is left. ROUTE_ITERATIONS and ANTENNA_ROUNDS override the bounds for a quick trial layout
+set route_iterations [expr {[info exists ::env(ROUTE_ITERATIONS)] ? $::env(ROUTE_ITERATIONS) : 20}]
+set antenna_rounds [expr {[info exists ::env(ANTENNA_ROUNDS)] ? $::env(ANTENNA_ROUNDS) : 1}]
 
 # signals on Metal2 to Metal5 (set_routing_layers), pin access on Metal1; the grid holds Metal5
 # over the srams and both top metals
