@@ -186,3 +186,134 @@ against 35,312 in 32 minutes before. The second pass was stopped at 10% so that 
 reach the GDS and the full sign-off within this run: the layout below comes from the first pass
 alone (``ROUTE_ITERATIONS=1 ANTENNA_ROUNDS=0 make detail_route``, then ``ROUTE_REPAIR=0 make fill
 final gds``), and it is as dirty as that pass left it.
+
+The second pass left 5,474 violations, nearly all on Metal2, and check_antennas found 13 nets::
+
+   Viol/Layer      Metal2 Metal3 Metal4 Metal5
+   Metal Spacing     2681     43     57     21
+   Recheck              0      1      0      0
+   Short             1966    206    218    281
+
+Fill, final views and GDS
+-------------------------
+
+Fill placed 47,660 filler cells. The final stage wrote the database, DEF, netlist and scan-chain
+list. The GDS carries the kit's seal ring, the stage's own Activ and GatPoly fill tiles (38.0% and
+19.7% of the die by gds.py's count) and the kit's metal fill, with no fill in the keep-out.
+
+.. image:: figures/final_first_full_pass.png
+   :width: 500
+
+The keep-out check fails on this GDS::
+
+   FAIL keepout: 4 shapes in the keep-out (1766.016,1766.016;2116.8,2116.8): Metal4 (50/0) 2, Metal5 (67/0) 2
+
+All four shapes sit at the keep-out's south-west corner and reach at most 0.05 um into it: a Metal4
+wire end and a Via4 at (1765.8, 1766.4), and a Metal5 wire whose end reaches 1766.02. The
+routing obstructions end exactly on the keep-out's edge, so the router's wire ends and via
+enclosures may cross it. The obstructions need a margin of a few microns beyond the keep-out.
+
+Own checks on the final netlist and database
+--------------------------------------------
+
+::
+
+   PASS scan_shift: 6 chains, 8824 flops, every pattern arrived intact after exactly its chain length
+   PASS reset_xcheck: RTL and netlist in func and test mode, 2054 control output samples after reset, none X or Z
+   PASS decap_share: 83,456 decap cells, 992,212 um2 over 1,144,485 um2 of placed standard cells = 86.70% (floor 4.0%)
+   PASS spare_cells: 96 clusters, 1,440 spare cells of 67,711 cells = 2.13%; farthest point (363, 363) is 126.8 um from cluster x0y0 (reach 150 um); inside srams up to 217.0 um
+   PASS utilization: cells 1,016,147 um2 and macros 540,499 um2 over 2,953,186 um2 of core less keep-out = 52.71% (window 50.0 to 54.0%)
+
+The spare-cell check judges the points where a cell can sit. Read literally, "one cluster within
+150 um of any core point" cannot be met: the beacon SRAM fills the core's south-east corner, and
+its far corner is more than 190 um from the nearest row. Points inside the SRAMs are up to
+217 um from a cluster.
+
+Sign-off on the trial GDS
+-------------------------
+
+``signoff run signoff/doris.toml --out build/signoff -j 14 --record`` on that GDS. Results as the
+command printed them, in the order it finished them::
+
+   PASS  lock         2 of 2 items passed
+   PASS  design       14 of 14 items passed
+   PASS  bench        14 of 14 items passed (the runs took 41 s in all)
+   PASS  placement    3 of 3 items passed
+   PASS  size         2 of 2 items passed
+   PASS  structure    7 of 7 items passed (latches that are listed: 2)
+   FAIL  antenna      0 of 1 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  equiv        6 of 6 items passed
+   FAIL  grid         10 of 11 items passed
+   PASS  crossings    13 of 13 items passed
+   PASS  parasitics   3 of 3 items passed
+   FAIL  electrical   10 of 28 items passed
+   FAIL  slack        41 of 60 items passed
+   PASS  corners      15 of 15 items passed
+   PASS  macros       15 of 15 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  26 of 26 items passed
+   FAIL  clocks       16 of 21 items passed
+   FAIL  sdc          28 of 34 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  gatesim      18 of 18 items passed
+   FAIL  power        4 of 5 items passed
+   ERROR ir           0 of 1 items passed
+   PASS  rtl          6 of 6 items passed
+
+What each failure says, and its cause:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - check
+     - figure
+     - cause
+   * - antenna
+     - 13 nets, partial ratios up to 595 against 200
+     - the trial layout ran no antenna round after routing
+   * - grid
+     - 2,304 supply pins on no net, all on spare cells and their clock buffers
+     - global_connect in the spares stage found no supply rule; the stage now gives the rules
+   * - electrical
+     - 297 pins over slew and 149 over capacitance at the slow corner; worst meas A_DIN[17]
+       2.81 ns against 0.595, fe_freq_b[11] 655 fF against 300
+     - no repair after routing (ROUTE_REPAIR=0), and detours round the SRAMs
+   * - slack
+     - setup -2.03 ns (278 endpoints), hold -1.81 ns slow and -1.27 ns fast, removal -0.96 ns,
+       shift recovery -1.30 ns (2,415 endpoints)
+     - setup: the measurement unit's epoch target block (``block_offset`` through two
+       subtractions, 60 levels); hold: the clock leaf buffer across the meas SRAM; removal: the
+       TRACK_RESET tree (``track_hold_n``); recovery: the rst_n bypass in shift, 8 ns bound
+   * - clocks
+     - clock-pin slew 1,168 ps at 13 BIST collar capture flops; shift port skew 1.53 ns
+     - unrepaired routes of the trial layout
+   * - sdc
+     - ADC, SPI and scan port delays read [3.87, 10.86] ns and so on against the pin edge
+     - the SDC counts port delays from the mean register arrival (``at_mean_arrival``), but
+       the limits judge these ports against the clock edge at the pin
+   * - power, ir
+     - the workload's adc_clk runs at 20.21 ns against 20.833 ns
+     - the workload run now also squeezes ADC edges for its early-block checks, which moves
+       the average period; the drop is not computed without the power figure
+
+Route repair, tried on the trial layout
+---------------------------------------
+
+The route_repair stage ran once on the routed database outside the sign-off run, on six threads.
+On OpenRCX parasitics it read setup -1.66 ns and hold -1.61 ns before repair, against -2.03 and
+-1.81 ns in sign-off's extraction. repair_design added 38 buffers and resized 14 cells. Setup repair
+resized 121 cells and ended at -1.29 ns (28 endpoints, the epoch target block); hold repair found
+594 endpoints and ended at -0.92 ns after 68 buffers. The legalization after it then stopped
+(DPL-0036): decap fills every free site before routing, so the new buffers have no place. The stage needs to take out the
+decap cells beside the cells it adds, or all of them before the repair and insert them again
+after it. It is not part of this GDS.
+
+The current-density check had no input, since sign-off computed no currents::
+
+   FAIL current_density: no *.current.csv in build/signoff/ir
+
+When this record was written, sign-off's drc (with the extra rules), lvs, routing, goals, record,
+levels and faults checks had not finished, so no verdict line and no runs/signoff.csv exist for
+this run.

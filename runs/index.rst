@@ -71,6 +71,33 @@ slack in that clock's group; "overall" includes the ``spi_cs_n`` crossing (revie
      - not run
      - 3.08
      - backend-trial
+   * - collar registers kept, state block flush north, soft channels
+     - spares (placement parasitics)
+     - +0.067 func / -0.029 shift
+     - -0.74 shift
+     - +0.035 fast
+     - not run
+     - not run
+     - 3.08
+     - first-full-pass
+   * - same, global route 0.3 / 0.2 / 0.1
+     - detailed route, pass 1 of many (stopped)
+     - -1.61 / -1.61 (global-route estimate)
+     - -41.1
+     - -0.69 fast
+     - 0
+     - 35,312 router violations after pass 0
+     - 3.08
+     - first-full-pass
+   * - same, global route 0.65 / 0.5 / 0.15
+     - GDS from the router's first pass
+     - -2.03 / -2.03 (sign-off, extracted)
+     - -179.4
+     - -1.27 fast, -1.81 slow
+     - 0
+     - 5,474 router violations left; DRC and LVS not finished
+     - 3.08
+     - first-full-pass
 
 Other records: trial synthesis and the lane count (trial-synthesis), and the bench, mutants and
 coverage on the RTL (function-checks).
