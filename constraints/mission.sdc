@@ -11,17 +11,15 @@ set_disable_timing -from A1 -to X [get_cells {u_core.u_adc_clock_mux.u_cell u_co
 source constraints/environment.sdc
 source /opt/signoff/sdc.tcl
 
-# adc interface
-set adc_reference [at_mean_arrival adc_clk]
-set_input_delay {*}$adc_reference -max 9.0 [get_ports {adca_data[*] adcb_data[*]}]
-set_input_delay {*}$adc_reference -min 2.0 [get_ports {adca_data[*] adcb_data[*]}]
+# adc and spi interfaces count from the clock edge at the pin, so the trees' insertion delay is
+# part of every path
+set_input_delay -clock adc_clk -max 9.0 [get_ports {adca_data[*] adcb_data[*]}]
+set_input_delay -clock adc_clk -min 2.0 [get_ports {adca_data[*] adcb_data[*]}]
 
-# spi interface, mode 0
-set spi_reference [at_mean_arrival spi_sclk]
-set_input_delay {*}$spi_reference -clock_fall -max 45.0 [get_ports {spi_mosi spi_cs_n}]
-set_input_delay {*}$spi_reference -clock_fall -min 0.0 [get_ports {spi_mosi spi_cs_n}]
-set_output_delay {*}$spi_reference -max 35.0 [get_ports spi_miso]
-set_output_delay {*}$spi_reference -min 0.0 [get_ports spi_miso]
+set_input_delay -clock spi_sclk -clock_fall -max 45.0 [get_ports {spi_mosi spi_cs_n}]
+set_input_delay -clock spi_sclk -clock_fall -min 0.0 [get_ports {spi_mosi spi_cs_n}]
+set_output_delay -clock spi_sclk -max 35.0 [get_ports spi_miso]
+set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
 
 # scan ports: scan_out is held low by test_mode, and scan_in reaches only the scan input of each
 # chain's first flop, which may sit on any clock tree and which scan_en leaves unselected here

@@ -10,29 +10,28 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 source constraints/environment.sdc
 source /opt/signoff/sdc.tcl
 
-# scan ports against the tester
-set tester [at_mean_arrival core_clk]
-set_input_delay {*}$tester -max 16.0 [get_ports {scan_in[*]}]
-set_input_delay {*}$tester -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$tester -max 16.0 [get_ports {scan_out[*]}]
-set_output_delay {*}$tester -min 0.0 [get_ports {scan_out[*]}]
+# every pin against the tester, which drives and strobes at the core_clk pad's edge
+set_input_delay -clock core_clk -max 16.0 [get_ports {scan_in[*]}]
+set_input_delay -clock core_clk -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay -clock core_clk -max 16.0 [get_ports {scan_out[*]}]
+set_output_delay -clock core_clk -min 0.0 [get_ports {scan_out[*]}]
 
 # functional ports against the tester
 set functional_inputs [get_ports {adc_clk adca_data[*] adcb_data[*] spi_sclk spi_cs_n spi_mosi}]
-set_input_delay {*}$tester -max 16.0 $functional_inputs
-set_input_delay {*}$tester -min 0.0 $functional_inputs
+set_input_delay -clock core_clk -max 16.0 $functional_inputs
+set_input_delay -clock core_clk -min 0.0 $functional_inputs
 set functional_outputs [get_ports {meas_ready bist_done bist_fail}]
-set_output_delay {*}$tester -max 16.0 $functional_outputs
-set_output_delay {*}$tester -min 0.0 $functional_outputs
+set_output_delay -clock core_clk -max 16.0 $functional_outputs
+set_output_delay -clock core_clk -min 0.0 $functional_outputs
 
 # spi_miso is launched on the falling edge in every mode, so the tester strobes it against the
 # falling edge of core_clk; against the rising edge a half period of 20 ns would leave 4 ns for
 # the clock tree, the flop and an output pad into 10 pF
-set_output_delay {*}$tester -clock_fall -max 16.0 [get_ports spi_miso]
-set_output_delay {*}$tester -clock_fall -min 0.0 [get_ports spi_miso]
+set_output_delay -clock core_clk -clock_fall -max 16.0 [get_ports spi_miso]
+set_output_delay -clock core_clk -clock_fall -min 0.0 [get_ports spi_miso]
 
 # level inputs
-set_input_delay {*}$tester 0.0 [get_ports {epoch_in bist_en rst_n}]
+set_input_delay -clock core_clk 0.0 [get_ports {epoch_in bist_en rst_n}]
 
 # epoch_in and bist_en are asynchronous levels, taken in by two-flop synchronizers
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports {epoch_in bist_en}]
