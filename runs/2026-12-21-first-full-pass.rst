@@ -260,6 +260,7 @@ command printed them, in the order it finished them::
    FAIL  power        4 of 5 items passed
    ERROR ir           0 of 1 items passed
    PASS  rtl          6 of 6 items passed
+   FAIL  lvs          21 of 22 items passed (shorts: 629)
 
 What each failure says, and its cause:
 
@@ -293,6 +294,10 @@ What each failure says, and its cause:
      - ADC, SPI and scan port delays read [3.87, 10.86] ns and so on against the pin edge
      - the SDC counts port delays from the mean register arrival (``at_mean_arrival``), but
        the limits judge these ports against the clock edge at the pin
+   * - lvs
+     - 629 shorts, among them VDD with VSS at a decap cell; every other item passes (opens,
+       ports, devices), with the SRAMs, pads and bond pads as black boxes
+     - the router's shorts after two passes (2,671 on Metal2 to Metal5 by its own count)
    * - power, ir
      - the workload's adc_clk runs at 20.21 ns against 20.833 ns
      - the workload run now also squeezes ADC edges for its early-block checks, which moves
@@ -314,6 +319,6 @@ The current-density check had no input, since sign-off computed no currents::
 
    FAIL current_density: no *.current.csv in build/signoff/ir
 
-When this record was written, sign-off's drc (with the extra rules), lvs, routing, goals, record,
+When this record was written, sign-off's drc (with the extra rules), routing, goals, record,
 levels and faults checks had not finished, so no verdict line and no runs/signoff.csv exist for
 this run.

@@ -30,7 +30,7 @@ Every check that failed on it is listed in `signoff/pending` with its figure and
 | bench quality | coverage 90%, mutants 26 of 30 and 14 of 20 | lines 98.5%, branches 98.2%, mutants 28 of 30 and 20 of 20 | sign-off on the trial GDS |
 | static IR drop | at most 2% per rail at 1.25 times the workload | not computed (no power figure, see open items) | sign-off on the trial GDS |
 | current density | under 70% of the DC limit at 1.25 times the workload | not measured (no currents from sign-off) | own check on the sign-off run's currents |
-| antenna, density, DRC, LVS | clean on the final GDS with seal ring and fill | antenna: 13 nets over; DRC and LVS still running when this was written; 5,474 router violations left | sign-off on the trial GDS |
+| antenna, density, DRC, LVS | clean on the final GDS with seal ring and fill | antenna: 13 nets over; LVS: 629 shorts; DRC still running when this was written; 5,474 router violations left | sign-off on the trial GDS |
 | keep-out | no Metal1 to Metal5 in the process monitor's keep-out | 4 shapes reach up to 0.05 um into it | first full pass, keep-out check |
 | decap | in all free row space, at least 4% of placed cell area | 86.7% of placed cell area | first full pass, own checks |
 | spare cells | about 2% of instances, a cluster within 150 um of every core point | 2.13%, every cell site within 126.8 um (points inside SRAMs up to 217 um) | first full pass, own checks |
