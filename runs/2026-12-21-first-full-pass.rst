@@ -261,6 +261,7 @@ command printed them, in the order it finished them::
    ERROR ir           0 of 1 items passed
    PASS  rtl          6 of 6 items passed
    FAIL  lvs          21 of 22 items passed (shorts: 629)
+   FAIL  routing      3 of 13 items passed
 
 What each failure says, and its cause:
 
@@ -298,6 +299,12 @@ What each failure says, and its cause:
      - 629 shorts, among them VDD with VSS at a decap cell; every other item passes (opens,
        ports, devices), with the SRAMs, pads and bond pads as black boxes
      - the router's shorts after two passes (2,671 on Metal2 to Metal5 by its own count)
+   * - routing
+     - router markers (Metal2 spacing 2,443, Metal2 shorts 1,821, Metal3 to Metal5 spacing 100 and
+       shorts 690), 1,696 traced shorts, and 46 signal ports above Metal5
+     - the two router passes of the trial layout; the ports are the bond pads' TopMetal2
+       shapes, which every padded die has, while the limit's top layer for signals also reads
+       ports
    * - power, ir
      - the workload's adc_clk runs at 20.21 ns against 20.833 ns
      - the workload run now also squeezes ADC edges for its early-block checks, which moves
@@ -319,6 +326,6 @@ The current-density check had no input, since sign-off computed no currents::
 
    FAIL current_density: no *.current.csv in build/signoff/ir
 
-When this record was written, sign-off's drc (with the extra rules), routing, goals, record,
-levels and faults checks had not finished, so no verdict line and no runs/signoff.csv exist for
+When this record was written, sign-off's drc (with the extra rules), goals, record, levels and
+faults checks had not finished, so no verdict line and no runs/signoff.csv exist for
 this run.

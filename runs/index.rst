@@ -95,7 +95,7 @@ slack in that clock's group; "overall" includes the ``spi_cs_n`` crossing (revie
      - -179.4
      - -1.27 fast, -1.81 slow
      - 0
-     - 5,474 router violations left; LVS 629 shorts; DRC not finished
+     - 5,474 router violations left; LVS 629 shorts; routing check 1,696 shorts; DRC not finished
      - 3.08
      - first-full-pass
 

@@ -62,6 +62,9 @@ review finding or a failing test.
   supply rules, which is not rebuilt yet.
 - The keep-out check fails by 4 shapes that reach up to 0.05 um into the keep-out; the routing
   obstructions need a margin.
+- The routing check reads the 46 signal ports on the bond pads' TopMetal2 as signals above
+  Metal5. A padded die needs its ports there; the limit's top layer is meant for routing, so that
+  item stays pending with this reason.
 - Two mutants survive in the draw over all modules (an unused SRAM read enable, the CORDIC's done
   flag without its reset); no pin-level test can catch them.
 - The spare-cell target read literally (every core point) cannot be met beside the beacon SRAM in
