@@ -65,6 +65,7 @@ module measurement #(
     logic [8:0]  block_offset;
     logic [8:0]  write_index;
     logic        block_borrow;
+    logic [22:0] previous_block;
     logic [22:0] first_block;
     logic [22:0] block_distance;
 
@@ -134,12 +135,13 @@ module measurement #(
 
     assign epoch_edge = epoch_synced & ~epoch_previous;
     assign write_index = sample_count[8:0] - block_offset;
-    assign block_borrow = (write_index > sample_count[8:0]);
-    assign first_block = sample_count[31:9] - {22'd0, block_borrow};
+    assign block_borrow = (block_offset > sample_count[8:0]);
+    assign previous_block = sample_count[31:9] - 23'd1;
+    assign first_block = block_borrow ? previous_block : sample_count[31:9];
 
     // epoch tracking
     assign block_distance = block_start_number - target_block;
-    assign target_match = (block_distance == 23'd0);
+    assign target_match = (block_start_number == target_block);
     assign target_passed = ~target_match & ~block_distance[22];
     assign tag_written = (sample_count != time_tag);
     assign pending = (epoch_state != EPOCH_IDLE);
