@@ -60,6 +60,65 @@ puts "cts: $gate_drives clock gate and mux outputs buffered"
 
 # some tree buffers land on the srams at the core edge and travel far to a row
 detailed_placement -max_displacement {500 500}
+
+# a tree buffer legalized on the far side of an sram from its loads drives a wire around the sram
+# (a leaf buffer above the meas sram with its loads below held them 1.8 ns late on hold), so each
+# such buffer moves onto the load nearest its loads' centre and is legalized there
+set sram_boxes [lmap inst $srams {$inst getBBox}]
+proc crosses_sram {x1 y1 x2 y2} {
+  foreach box $::sram_boxes {
+    for {set step 0} {$step <= 40} {incr step} {
+      set x [expr {$x1 + ($x2 - $x1) * $step / 40.0}]
+      set y [expr {$y1 + ($y2 - $y1) * $step / 40.0}]
+      if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+set moved_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {![llength $loads]} {
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach load $loads {
+    lassign [$load getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set centre_x [expr {$sum_x / [llength $loads]}]
+  set centre_y [expr {$sum_y / [llength $loads]}]
+  lassign [$inst getLocation] x y
+  if {![crosses_sram $x $y $centre_x $centre_y]} {
+    continue
+  }
+  set nearest ""
+  foreach load $loads {
+    lassign [$load getLocation] load_x load_y
+    set distance [expr {abs($load_x - $centre_x) + abs($load_y - $centre_y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $load
+      set nearest_distance $distance
+    }
+  }
+  $inst setLocation {*}[$nearest getLocation]
+  incr moved_buffers
+}
+puts "cts: $moved_buffers tree buffers moved to their loads' side of an sram"
+detailed_placement
 improve_placement
 estimate_parasitics -placement
 

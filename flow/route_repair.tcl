@@ -18,12 +18,35 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# decap fills every free site, so it leaves for the repair and comes back after it
+remove_fillers
+
 # setup first, then hold with a margin for the difference to sign-off's extraction
 global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 0.03 -verbose
+repair_timing -hold -hold_margin 0.06 -verbose
+
+# only new and resized cells move, so that the router keeps every other wire
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
+      [dict get $before $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set_pdnsim_net_voltage -net VDD -voltage 1.08
+analyze_power_grid -net VDD -corner slow
+insert_decap -target_cap 10000 -cells {sg13g2_decap_8 0.037 sg13g2_decap_4 0.018} -net VDD
+global_connect
 check_placement -verbose
 
 # the router keeps no wire on a net whose pins moved, changed or are new
