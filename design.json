@@ -68,10 +68,11 @@
     "data": [
       "tb/vectors"
     ],
-    "seconds": 28,
+    "seconds": 36,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
+      "+test=early_blocks",
       "+test=loop",
       "+test=resets",
       "+test=spi",

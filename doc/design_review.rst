@@ -5,7 +5,8 @@ Design review
 The plan was reviewed before design work, from the requirements and the plan alone. Each finding
 below was shown with a concrete case worked step by step through the plan, and the plan and the
 specification now carry its fix. The last column names the bench run or flow run that shows the
-fix holds. The bench runs are workload, loop, resets, spi, epochs, scheduler, overrun, bist and testmode.
+fix holds. The bench runs are workload, early_blocks, loop, resets, spi, epochs, scheduler, overrun, bist and
+testmode.
 
 First review
 ============

@@ -58,6 +58,7 @@ module doris_tb;
   localparam real CS_HIGH = 100.0;
   localparam real ADC_DATA_DELAY = 4.0;
   localparam real ADC_NOMINAL_PERIOD = 20.833;
+  localparam real CORE_NOMINAL_PERIOD = 8.333;
 
   // adc edges after a block's last sample before the block is surely handed over
   localparam int BLOCK_READY_EDGES = 24;
@@ -109,7 +110,7 @@ module doris_tb;
 
   string test_name = "workload";
   int errors = 0;
-  real core_period = 8.333;
+  real core_period = CORE_NOMINAL_PERIOD;
   real adc_period = ADC_NOMINAL_PERIOD;
 
   // clocks, with the time of each falling edge noted before it. test_mode follows test_mode_next on
@@ -121,9 +122,17 @@ module doris_tb;
   logic test_mode_next = 1'b0;
   int test_edges = 0;
 
+  // each phase is a whole number of picoseconds and the low one takes the odd picosecond, so the
+  // period is exactly the one applied rather than rounded up
+  function automatic real core_phase(bit high);
+    longint period_ps;
+    period_ps = longint'(core_period * 1000.0);
+    return real'(high ? period_ps / 2 : period_ps - period_ps / 2) / 1000.0;
+  endfunction
+
   initial begin
     forever begin
-      #(core_period / 2.0);
+      #(core_phase(core_clk));
       if (core_clk) begin
         core_fall_ns = $realtime;
         if (test_mode)
@@ -164,20 +173,26 @@ module doris_tb;
     return 10'd0;
   endfunction
 
-  // a locked adc clock rises at set times, 2.5 core periods apart, so every block starts in the
-  // same core cycle after its last sample and the bench can time the blocks cycle by cycle
+  // Every rise is set from the one before, so a running clock keeps its period to the picosecond.
+  // A free clock that was held low rises half a period after it is let go, on a whole picosecond,
+  // because rises on half picoseconds would round either way and move the period. A locked adc
+  // clock rises at set times, 2.5 core periods apart, so every block starts in the same core cycle
+  // after its last sample and the bench can time the blocks cycle by cycle.
   bit adc_locked = 0;
   real adc_next_rise = 0.0;
+  int adc_holds = 0;
 
   initial begin
+    real hold_start;
     forever begin
+      hold_start = $realtime;
       wait (adc_index < adc_stop_at);
-      if (adc_locked) begin
-        #(adc_next_rise - $realtime);
-        adc_next_rise = adc_next_rise + adc_period;
-      end else begin
-        #(adc_period / 2.0);
-      end
+      if ($realtime > hold_start)
+        adc_holds = adc_holds + 1;
+      if (!adc_locked && adc_next_rise < $realtime)
+        adc_next_rise = real'(longint'(($realtime + adc_period / 2.0) * 1000.0)) / 1000.0;
+      #(adc_next_rise - $realtime);
+      adc_next_rise = adc_next_rise + adc_period;
       adc_clk = 1'b1;
       #(ADC_DATA_DELAY);
       adc_index = adc_index + 1;
@@ -187,6 +202,53 @@ module doris_tb;
       adc_clk = 1'b0;
     end
   end
+
+  // Power is taken from the workload between its traffic markers, at the signed-off periods. There
+  // every period of both clocks must be nominal to the picosecond, and an adc period may be longer
+  // only where the bench held the clock low.
+  localparam real PERIOD_TOLERANCE = 0.0005;
+
+  bit clock_watch = 0;
+  int core_periods_seen = 0;
+  int adc_periods_seen = 0;
+
+  task automatic watch_core_clock();
+    real previous;
+    real period;
+    @(posedge core_clk);
+    previous = $realtime;
+    while (clock_watch) begin
+      @(posedge core_clk);
+      period = $realtime - previous;
+      previous = $realtime;
+      if (period < CORE_NOMINAL_PERIOD - PERIOD_TOLERANCE || period > CORE_NOMINAL_PERIOD + PERIOD_TOLERANCE)
+        fail($sformatf("core_clk period %0.3f ns in the traffic window, nominal %0.3f ns", period,
+                       CORE_NOMINAL_PERIOD));
+      core_periods_seen = core_periods_seen + 1;
+    end
+  endtask
+
+  task automatic watch_adc_clock();
+    real previous;
+    real period;
+    int holds;
+    @(posedge adc_clk);
+    previous = $realtime;
+    holds = adc_holds;
+    while (clock_watch) begin
+      @(posedge adc_clk);
+      if (!clock_watch)
+        break;
+      period = $realtime - previous;
+      if (period < ADC_NOMINAL_PERIOD - PERIOD_TOLERANCE ||
+          (period > ADC_NOMINAL_PERIOD + PERIOD_TOLERANCE && adc_holds == holds))
+        fail($sformatf("adc_clk period %0.3f ns in the traffic window, nominal %0.3f ns", period,
+                       ADC_NOMINAL_PERIOD));
+      previous = $realtime;
+      holds = adc_holds;
+      adc_periods_seen = adc_periods_seen + 1;
+    end
+  endtask
 
   // watchdog
   initial begin
@@ -1001,9 +1063,9 @@ module doris_tb;
     chip_reset();
     detect_channels();
     started = 1;
-    if (test_name != "workload" && test_name != "loop" && test_name != "resets" && test_name != "spi" &&
-        test_name != "epochs" && test_name != "scheduler" && test_name != "overrun" && test_name != "bist" &&
-        test_name != "testmode") begin
+    if (test_name != "workload" && test_name != "early_blocks" && test_name != "loop" && test_name != "resets" &&
+        test_name != "spi" && test_name != "epochs" && test_name != "scheduler" && test_name != "overrun" &&
+        test_name != "bist" && test_name != "testmode") begin
       fail($sformatf("no test named %s", test_name));
       finish_run();
     end
@@ -1014,6 +1076,14 @@ module doris_tb;
     wait (started);
     if (test_name == "workload") begin
       run_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "early_blocks") begin
+      run_early_blocks();
       finish_run();
     end
   end

@@ -65,19 +65,30 @@
     logic [31:0] overrun_base;
     logic [31:0] block_cycles;
     logic [31:0] loop_cycles;
+    real window_ns;
     load_scenario("workload");
     front_end_hold();
     apply_config();
     reg_read(REG_BLOCK_COUNT, block_base);
     reg_read(REG_OVERRUN_COUNT, overrun_base);
     $display("FIGURE traffic_start_ns %0d", longint'($realtime));
-    front_end_restart(SOURCE_VECTOR, 0);
-    adc_lock(vector_length);
-    for (int block = 0; block < scenario_blocks(); block++)
-      rise_read(block);
+    window_ns = $realtime;
+    clock_watch = 1;
+    fork
+      watch_core_clock();
+      watch_adc_clock();
+    join_none
+    front_end_restart(SOURCE_VECTOR, vector_length);
     wait (adc_index >= vector_length);
     wait_idle("after the workload");
     $display("FIGURE traffic_end_ns %0d", longint'($realtime));
+    clock_watch = 0;
+    window_ns = $realtime - window_ns;
+    if (real'(core_periods_seen) < window_ns / CORE_NOMINAL_PERIOD - 2.0 || adc_periods_seen < vector_length - 1)
+      fail($sformatf("the traffic window of %0.0f ns held %0d core and %0d adc periods", window_ns,
+                     core_periods_seen, adc_periods_seen));
+    note($sformatf("%0d core and %0d adc periods checked in the traffic window", core_periods_seen,
+                   adc_periods_seen));
 
     reg_read(REG_BLOCK_CYCLES_MAX, block_cycles);
     reg_read(REG_LOOP_CYCLES_MAX, loop_cycles);
@@ -94,6 +105,24 @@
     reg_write(REG_LOOP_CYCLES_MAX, 32'd0);
     reg_expect(REG_BLOCK_CYCLES_MAX, 32'd0, "BLOCK_CYCLES_MAX after a write");
     reg_expect(REG_LOOP_CYCLES_MAX, 32'd0, "LOOP_CYCLES_MAX after a write");
+  endtask
+
+  // Blocks timed cycle by cycle, some of them early, with every channel tracking. These squeeze adc
+  // edges, so they stay out of the workload, whose clocks must keep their signed-off periods.
+  task automatic run_early_blocks();
+    logic [31:0] block_cycles;
+    int edge_done;
+    scheduler_traffic(32'd1);
+
+    // two blocks of full traffic set the count that the timed blocks are held to
+    reg_write(REG_BLOCK_CYCLES_MAX, 32'd0);
+    edge_done = last_edge((adc_index - 3) / 2048 + 1) + 1900;
+    wait (adc_index >= edge_done);
+    reg_read(REG_BLOCK_CYCLES_MAX, block_cycles);
+    note($sformatf("BLOCK_CYCLES_MAX %0d with every channel tracking", block_cycles));
+    if (block_cycles == 0 || block_cycles > 5120)
+      fail($sformatf("BLOCK_CYCLES_MAX %0d: a block must finish before the next one is in", block_cycles));
+    adc_stop_now();
 
     block_cycles_timed(block_cycles);
     status_expect_clean("after the timed blocks");
@@ -180,6 +209,8 @@
     logic [31:0] early_cycles;
     logic [31:0] overruns_before;
     logic [31:0] overruns;
+    logic [31:0] integ_blocks;
+    logic [31:0] enables;
     bracket_t normal;
     bracket_t early;
     int block;
@@ -187,19 +218,21 @@
     int gap;
 
     // noise from a later block on, the channels tracking with one-block integrations
-    if (scenario_registers[REG_INTEG_BLOCKS] != 32'd1 ||
-        (scenario_registers[REG_CHANNEL_ENABLE] & 32'h0008_8888) == 0)
+    reg_read(REG_INTEG_BLOCKS, integ_blocks);
+    reg_read(REG_CHANNEL_ENABLE, enables);
+    if (integ_blocks != 32'd1 || (enables & 32'h0008_8888) == 0)
       fail("the timed blocks need one-block integrations and a channel served in pass 7");
     reg_read(REG_OVERRUN_COUNT, overruns_before);
     adc_source = SOURCE_NOISE;
     block = (adc_index + 1024 - 3) / 2048;
-    adc_lock(last_edge(block + 24));
+    adc_lock(last_edge(block + 30));
 
-    // From the block after the last read of the rise, every third block is early. It is handed
-    // over in the epilogue of the block before, waits, and still counts from its hand-over. The
-    // gap is a whole number of reserved-slot periods, so that every block meets the slots alike.
+    // The rise is found by halving its range, one read a block. From the block after the last read
+    // of the rise, every third block is early. It is handed over in the epilogue of the block
+    // before, waits, and still counts from its hand-over. The gap is a whole number of reserved-slot
+    // periods, so that every block meets the slots alike.
     gap = (int'(normal_cycles) - 1 - EARLY_BLOCK_WAIT) / 8 * 8;
-    for (int i = 0; i < 4 && !early_blocks_wanted; i++) begin
+    for (int i = 0; i < 12 && !early_blocks_wanted; i++) begin
       if (rise_found() || rise_last_read()) begin
         next_early = block + 1;
         early_blocks_wanted = 1;
