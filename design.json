@@ -68,7 +68,7 @@
     "data": [
       "tb/vectors"
     ],
-    "seconds": 36,
+    "seconds": 37,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

@@ -126,6 +126,8 @@
 
     block_cycles_timed(block_cycles);
     status_expect_clean("after the timed blocks");
+    epochs_at_block_ends(block_cycles);
+    status_expect_clean("after the epochs at block ends");
   endtask
 
   // the edges of an early block arrive in fewer core cycles, and the locked grid moves with it.
@@ -295,6 +297,129 @@
     check32("OVERRUN_COUNT after blocks handed over in an epilogue", overruns, overruns_before);
     adc_unlock();
     wait_idle("after the timed blocks");
+  endtask
+
+  // Epochs stepped across the last sample of early blocks. An early block starts only when the
+  // epilogue before it ends, so an epoch taken just after its last sample is tagged with the next
+  // block before the early one has started.
+  localparam int EPOCH_TRIALS = 5;
+  localparam int EPOCH_FIRST_OFFSET = 6;
+  localparam int EPOCH_STEP = 6;
+  localparam int WATCHED_CHANNEL = 3;
+
+  real arrival_ns [int];
+  int pulse_edges [EPOCH_TRIALS];
+  int pulses = 0;
+
+  task automatic epochs_at_block_ends(input logic [31:0] normal_cycles);
+    int first;
+    int last;
+    int gap;
+    int block;
+    int index;
+    int base;
+    int entry;
+    int tagged_early;
+    int tagged_next;
+    logic [31:0] epoch_base;
+    logic [31:0] tag;
+    logic [63:0] header;
+    logic [63:0] phase_entry;
+    logic [63:0] frequency_entry;
+    logic [63:0] word1;
+    logic [63:0] word9;
+    tracking_state_t snapshot;
+    tracking_state_t expected;
+    real rise;
+    string what;
+
+    reg_read(REG_EPOCH_COUNT, epoch_base);
+    if (meas_ready !== 1'b0)
+      fail("meas_ready high before the epochs at block ends");
+    gap = (int'(normal_cycles) - 1 - EARLY_BLOCK_WAIT) / 8 * 8;
+    first = (adc_index + 1024 - 3) / 2048 + 2;
+    last = first + 3 * (EPOCH_TRIALS - 1);
+    adc_lock(last_edge(last + 3));
+    early_blocks_wanted = 1;
+    pulses = 0;
+    fork
+      // arrival of each block's last sample at the pins
+      for (int k = first - 1; k <= last + 2; k++) begin
+        int edge_number;
+        edge_number = last_edge(k);
+        wait (adc_index >= edge_number);
+        arrival_ns[k] = $realtime;
+      end
+      // every third block early, with an epoch after it
+      for (int i = 0; i < EPOCH_TRIALS; i++) begin
+        adc_early_block(first + 3 * i, gap);
+        wait_until(early_last_rise + real'(EPOCH_FIRST_OFFSET + EPOCH_STEP * i) * core_cycle_ns);
+        pulse_edges[i] = adc_index;
+        pulses = pulses + 1;
+        pulse_epoch();
+      end
+    join_none
+
+    tagged_early = 0;
+    tagged_next = 0;
+    for (int i = 0; i < EPOCH_TRIALS; i++) begin
+      wait (pulses > i);
+      wait_meas_ready($sformatf("after the epoch at the end of block %0d", first + 3 * i), 150.0e3);
+      rise = meas_ready_rise;
+      if (i == EPOCH_TRIALS - 1)
+        adc_unlock();
+      wait_idle($sformatf("after the record of epoch %0d", int'(epoch_base) + i));
+
+      // pass-end words of a pass 7 channel, read before the next block stores over them
+      spi_read(SPACE_STATE_B, 16'(12 * WATCHED_CHANNEL + 1), word1);
+      spi_read(SPACE_STATE_B, 16'(12 * WATCHED_CHANNEL + 9), word9);
+
+      // the tag names the block, which must be in before its record completes
+      base = 128 * ((int'(epoch_base) + i) % 2);
+      spi_read(SPACE_MEASUREMENT, 16'(base), header);
+      tag = header[31:0];
+      block = int'(tag / 512);
+      index = int'(tag % 512);
+      what = $sformatf("epoch %0d at sample %0d (block %0d index %0d)", int'(epoch_base) + i, tag, block, index);
+      check32($sformatf("epoch %0d header epoch number", int'(epoch_base) + i), header[63:32], epoch_base + 32'(i));
+      if (tag + 32'd8 < 32'(samples_written(pulse_edges[i])) || tag > 32'(samples_written(pulse_edges[i]) + 1))
+        fail($sformatf("%s: the epoch came after %0d samples", what, samples_written(pulse_edges[i])));
+      if (!arrival_ns.exists(block) || rise < arrival_ns[block])
+        fail($sformatf("%s: record complete at %0.0f ns, before the block's last sample arrived", what, rise));
+      else if (arrival_ns.exists(block + 1) && rise > arrival_ns[block + 1])
+        fail($sformatf("%s: record complete at %0.0f ns, after the next block arrived at %0.0f ns", what, rise,
+                       arrival_ns[block + 1]));
+      note($sformatf("%s, %0d cycles after the early block's last edge, record complete %0.0f ns after its block",
+                     what, EPOCH_FIRST_OFFSET + EPOCH_STEP * i,
+                     rise - (arrival_ns.exists(block) ? arrival_ns[block] : 0.0)));
+
+      // the snapshot carried over the rest of pass 7 gives the stored pass-end words
+      entry = base + 1 + 3 * (num_channels + WATCHED_CHANNEL);
+      spi_read(SPACE_MEASUREMENT, 16'(entry), phase_entry);
+      spi_read(SPACE_MEASUREMENT, 16'(entry + 2), frequency_entry);
+      check32($sformatf("%s band B channel %0d identity", what, WATCHED_CHANNEL), frequency_entry[31:0],
+              {1'b1, 22'd0, assigned_beacon[1][WATCHED_CHANNEL]});
+      snapshot = unpack_state({frequency_entry[63:32], 32'd0}, {phase_entry[31:0], 32'd0},
+                              {phase_entry[63:32], 32'd0});
+      expected = advance(snapshot, 512 - index);
+      check32($sformatf("%s band B channel %0d pass-end carrier phase", what, WATCHED_CHANNEL), word1[63:32],
+              expected.carr_phase);
+      check32($sformatf("%s band B channel %0d pass-end cycle count", what, WATCHED_CHANNEL), word9[63:32],
+              expected.cycle_count);
+      reg_write(REG_MEAS_ACK, 32'd1);
+      if (block == first + 3 * i)
+        tagged_early = tagged_early + 1;
+      if (block == first + 3 * i + 1 && index == 0)
+        tagged_next = tagged_next + 1;
+    end
+    early_blocks_wanted = 0;
+
+    // the steps are shorter than a sample, so epochs on both sides of the last sample put one on
+    // the first sample of the next block
+    if (tagged_early == 0 || tagged_next == 0)
+      fail($sformatf("%0d epochs tagged in an early block and %0d with the first sample after it, both must be seen",
+                     tagged_early, tagged_next));
+    wait_idle("after the epochs at block ends");
   endtask
 
   // one-block integrations, each NCO update checked against the sums it came from
