@@ -52,8 +52,12 @@ $(FLOW)/5_3_route.odb: $(FLOW)/5_2_decap.odb flow/detail_route.tcl
 
 # setup and hold repair on extracted parasitics, and the router again for the nets it touched
 route_repair: $(FLOW)/5_3_repair.odb $(FLOW)/reports/timing_5_3_repair_func.rpt
-$(FLOW)/5_3_repair.odb: $(FLOW)/5_3_route.odb flow/route_repair.tcl
-	$(BACKEND_OPENROAD) flow/route_repair.tcl 2>&1 | tee $(LOGS)/5_3_repair.log
+$(FLOW)/5_3_repair_shift.odb: $(FLOW)/5_3_route.odb flow/route_repair.tcl
+	REPAIR_MODE=shift REPAIR_INPUT=5_3_route REPAIR_OUTPUT=5_3_repair_shift \
+	  $(ROUTE_OPENROAD) flow/route_repair.tcl 2>&1 | tee $(LOGS)/5_3_repair_shift.log
+$(FLOW)/5_3_repair.odb: $(FLOW)/5_3_repair_shift.odb flow/route_repair.tcl
+	REPAIR_MODE=func REPAIR_INPUT=5_3_repair_shift REPAIR_OUTPUT=5_3_repair \
+	  $(ROUTE_OPENROAD) flow/route_repair.tcl 2>&1 | tee $(LOGS)/5_3_repair.log
 
 # ROUTE_REPAIR=0 fills the routed database as it is, for a first GDS without the repair
 ROUTE_REPAIR ?= 1

@@ -59,3 +59,41 @@ proc write_timing_report {report {header {}}} {
   report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 >> $report
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 }
+
+# setup repair can string dozens of single-fanout rebuffer cells in series on a side path and then
+# fail on that path (2.3 ns of buf_1 chain on the loop update's code_freq); chains of three or more
+# are taken out before the next repair
+proc remove_buffer_chains {} {
+  set block [ord::get_db_block]
+  set chained {}
+  foreach inst [$block getInsts] {
+    if {![string match rebuffer* [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set length 1
+    set next $inst
+    while {1} {
+      set net [[$next findITerm X] getNet]
+      set loads [lmap iterm [$net getITerms] {if {[$iterm isInputSignal]} {$iterm getInst} else continue}]
+      if {[llength $loads] != 1 || ![string match rebuffer* [[lindex $loads 0] getName]]} {
+        break
+      }
+      set next [lindex $loads 0]
+      incr length
+    }
+    if {$length >= 3} {
+      set next $inst
+      for {set i 0} {$i < $length} {incr i} {
+        dict set chained [$next getName] 1
+        set net [[$next findITerm X] getNet]
+        set next [lindex [lmap iterm [$net getITerms] {if {[$iterm isInputSignal]} {$iterm getInst} else continue}] 0]
+      }
+    }
+  }
+  set names [dict keys $chained]
+  puts "buffer chains: [llength $names] rebuffer cells in chains of three or more"
+  if {[llength $names]} {
+    remove_buffers {*}$names
+  }
+  return [llength $names]
+}

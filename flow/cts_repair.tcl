@@ -8,6 +8,9 @@ estimate_parasitics -placement
 
 # repair at both corners, with the port budgets taken from the built tree
 repair_timing -setup -repair_tns 100 -verbose
+if {[remove_buffer_chains]} {
+  repair_timing -setup -repair_tns 100 -skip_buffering
+}
 repair_timing -hold -hold_margin 0.05 -verbose
 detailed_placement
 check_placement -verbose

@@ -8,6 +8,9 @@ read_stage build/flow/4_1_tree.odb
 # their own; the functional repair then has the last word on the functional paths
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -verbose
+if {[remove_buffer_chains]} {
+  repair_timing -setup -repair_tns 100 -skip_buffering
+}
 repair_timing -hold -hold_margin 0.05 -verbose
 detailed_placement
 check_placement -verbose

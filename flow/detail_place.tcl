@@ -15,8 +15,16 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
+# the kit's 2.5 ns slew limit leaves a weak gate driving 600 um at 1.4 ns, so the repair works to half
+# the slew limit and four fifths of the capacitance limit
+repair_design -slew_margin 50 -cap_margin 20
+
 # setup repair, then legalize again
+remove_buffer_chains
 repair_timing -setup
+if {[remove_buffer_chains]} {
+  repair_timing -setup -skip_buffering
+}
 detailed_placement
 improve_placement
 optimize_mirroring

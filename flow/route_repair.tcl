@@ -1,14 +1,18 @@
+# one session a mode: scan shift first, for the reset bypass and the muxed clocks, then the functional
+# mode, which has the last word on the functional paths
 source flow/corners.tcl
+set mode $::env(REPAIR_MODE)
+set flow_sdc constraints/$mode.sdc
 set clock_tree_built 1
-read_stage build/flow/5_3_route.odb
+read_stage build/flow/$::env(REPAIR_INPUT).odb
 
 set block [ord::get_db_block]
 
 # extracted parasitics for every corner
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef build/flow/5_3_route.spef
-read_spef build/flow/5_3_route.spef
+write_spef build/flow/5_3_repair_$mode.spef
+read_spef build/flow/5_3_repair_$mode.spef
 report_worst_slack -max
 report_worst_slack -min
 
@@ -23,8 +27,11 @@ remove_fillers
 
 # setup first, then hold with a margin for the difference to sign-off's extraction
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 50 -cap_margin 20
 repair_timing -setup -repair_tns 100 -verbose
+if {[remove_buffer_chains]} {
+  repair_timing -setup -repair_tns 100 -skip_buffering
+}
 repair_timing -hold -hold_margin 0.06 -verbose
 
 # only new and resized cells move, so that the router keeps every other wire
@@ -68,14 +75,14 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-puts "route repair: [dict size $touched] nets to route again"
-global_route -end_incremental -congestion_report_file build/flow/reports/congestion_route_repair.rpt
+puts "route repair, $mode: [dict size $touched] nets to route again"
+global_route -end_incremental -congestion_report_file build/flow/reports/congestion_route_repair_$mode.rpt
 
-set route_options [list -output_drc build/flow/reports/route_repair_drc.rpt -drc_report_iter_step 10 -verbose 1]
+set route_options [list -output_drc build/flow/reports/route_repair_drc_$mode.rpt -drc_report_iter_step 10 -verbose 1]
 detailed_route {*}$route_options
 repair_antennas sg13g2_antennanp -ratio_margin 10
 detailed_route {*}$route_options
-check_antennas -report_file build/flow/reports/route_repair_antennas.rpt
+check_antennas -report_file build/flow/reports/route_repair_antennas_$mode.rpt
 global_connect
 
-write_db build/flow/5_3_repair.odb
+write_db build/flow/$::env(REPAIR_OUTPUT).odb
