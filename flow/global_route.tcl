@@ -41,7 +41,7 @@ if {[catch {global_route -congestion_iterations 100 -congestion_report_file buil
 # worse than placement on the scan paths and hold repair on it stalled after 170 buffers
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -slew_margin 50 -cap_margin 20
+repair_design
 detailed_placement
 global_route -end_incremental -congestion_report_file build/flow/reports/congestion_repair.rpt
 

@@ -27,7 +27,7 @@ remove_fillers
 
 # setup first, then hold with a margin for the difference to sign-off's extraction
 global_route -start_incremental
-repair_design -slew_margin 50 -cap_margin 20
+repair_design
 repair_timing -setup -repair_tns 100 -verbose
 if {[remove_buffer_chains]} {
   repair_timing -setup -repair_tns 100 -skip_buffering
