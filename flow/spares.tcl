@@ -306,11 +306,6 @@ foreach inst $dont_touch {
   $inst setDoNotTouch true
 }
 
-# global_connect found no supply rule in this session, and sign-off saw the spares' supply pins
-# on no net, so the rules are given again
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
 puts [format "spares: %d spare cells and %d ties, %.2f%% of %d cells" $spare_count $tie_count \
   [expr {100.0 * ($spare_count + $tie_count) / ($cell_count + $spare_count + $tie_count)}] \
   [expr {$cell_count + $spare_count + $tie_count}]]
