@@ -127,6 +127,102 @@ for name, layer in (("Activ", (1, 0)), ("GatPoly", (5, 0))):
     drawn += pya.Region(merged_top.begin_shapes_rec(merged.layer(layer[0], 22)))
     print(f"gds: {name} {100 * drawn.merged().area() * merged.dbu ** 2 / chip_area:.1f}% of the die with fill")
 
+# metal fill in the core: the kit's fill pattern needs wide gaps, and left Metal2 to Metal5 under the
+# 25% window density between the routes. Squares of 2 um and then 1 um, 0.44 um apart and from any
+# drawn metal (the kit's rules ask 0.42 for both), go on grids at four offsets and stay out of the
+# srams below Metal5 and out of the keep-out. Each shape is sized on its own and candidates are kept
+# by interaction, since merging three million wires and filling the merged region took 20 minutes a
+# layer. Tiles of each layer run in child processes side by side, each 0.22 um clear of its edges
+FILL_TILES = 4
+FILL_JOBS = 14
+
+
+def grid(box, size, pitch, offset):
+    squares = pya.Region()
+    squares.merged_semantics = False
+    y = core_box.bottom + offset[1]
+    while y + size <= box.top:
+        x = core_box.left + offset[0]
+        while x + size <= box.right:
+            if x >= box.left and y >= box.bottom:
+                squares.insert(pya.DBox(x, y, x + size, y + size).to_itype(merged.dbu))
+            x += pitch
+        y += pitch
+    return squares
+
+
+def tile_fill(number, tile, path):
+    search = tile.enlarged(2, 2).to_itype(merged.dbu)
+    blocked = pya.Region()
+    blocked.merged_semantics = False
+    for datatype in (0, 2, 22, 23, 24):
+        blocked += pya.Region(merged_top.begin_shapes_rec_touching(merged.layer(number, datatype), search))
+    blocked = blocked.sized(um(0.44))
+    blocked.merged_semantics = False
+    blocked += fixed & pya.Region(search)
+    if number != 67:
+        blocked += srams & pya.Region(search)
+    inner = tile.enlarged(-0.22, -0.22)
+    fill_layout = pya.Layout()
+    fill_layout.dbu = merged.dbu
+    shapes = fill_layout.create_cell(TOP).shapes(fill_layout.layer(number, 22))
+    for size in (2.0, 1.0):
+        pitch = size + 0.44
+        for offset in ((0, 0), (pitch / 2, pitch / 2), (pitch / 2, 0), (0, pitch / 2)):
+            squares = grid(inner, size, pitch, offset).not_interacting(blocked)
+            shapes.insert(squares)
+            blocked += squares.sized(um(0.44))
+    fill_layout.write(path)
+
+
+srams = region_of(merged_top, ("RM_",)).sized(um(0.5))
+core_box = core.bbox().to_dtype(merged.dbu)
+fixed = pya.Region(core_box.enlarged(10, 10).to_itype(merged.dbu)) - core
+fixed += pya.Region(keepout.enlarged(0.5, 0.5).to_itype(merged.dbu))
+fixed += pya.Region(merged_top.begin_shapes_rec(merged.layer(26, 0))).sized(um(1.0))
+fixed += pya.Region(merged_top.begin_shapes_rec(merged.layer(160, 0)))
+fill_work = tempfile.mkdtemp(prefix="fill_", dir=os.path.dirname(gds_file))
+jobs = []
+step_x = core_box.width() / FILL_TILES
+step_y = core_box.height() / FILL_TILES
+for name, number in (("Metal2", 10), ("Metal3", 30), ("Metal4", 50), ("Metal5", 67)):
+    for i in range(FILL_TILES):
+        for j in range(FILL_TILES):
+            tile = pya.DBox(core_box.left + i * step_x, core_box.bottom + j * step_y,
+                            core_box.left + (i + 1) * step_x, core_box.bottom + (j + 1) * step_y)
+            jobs.append((name, number, tile, os.path.join(fill_work, f"{name}_{i}_{j}.gds")))
+running = {}
+failed = []
+for job in jobs + [None] * FILL_JOBS:
+    while running and (job is None or len(running) >= FILL_JOBS):
+        child, status = os.wait()
+        name, number, tile, path = running.pop(child)
+        if status != 0 or not os.path.exists(path):
+            failed.append(f"{name} {tile}")
+    if job is None:
+        continue
+    child = os.fork()
+    if child == 0:
+        status = 1
+        try:
+            tile_fill(job[1], job[2], job[3])
+            status = 0
+        finally:
+            os._exit(status)
+    running[child] = job
+if failed:
+    fail(f"core fill stopped in {len(failed)} tiles, first {failed[0]}")
+added = {}
+for name, number, tile, path in jobs:
+    fill_layout = pya.Layout()
+    fill_layout.read(path)
+    squares = pya.Region(fill_layout.top_cell().begin_shapes_rec(fill_layout.layer(number, 22)))
+    merged_top.shapes(merged.layer(number, 22)).insert(squares)
+    added[name] = added.get(name, 0) + squares.area()
+for name, area in added.items():
+    print(f"gds: {name} core fill {100 * area / core.area():.1f}% of the core")
+shutil.rmtree(fill_work)
+
 work = tempfile.mkdtemp(prefix="gds_", dir=os.path.dirname(gds_file))
 unfilled = os.path.join(work, "unfilled.gds")
 merged.write(unfilled)
