@@ -880,7 +880,11 @@ area, as the plan provides for at RTL freeze.
 
 The RTL is frozen at commit 6ba85e4 (each BIST collar keeps its own registers). Its measured area
 at placement start fixes the outline below, and a later change to the RTL needs a reason from a
-report, a review finding or a failing test.
+report, a review finding or a failing test. One such change followed: at commit 12fa486 the
+measurement unit computes the epoch target's borrow by a direct compare of the block offset with
+the sample count, beside the decrement, because the sign-off run on the first trial layout missed
+setup by 2.03 ns at the end of that 60-level path. The change is proven equivalent and leaves the
+area and the outline as they are.
 
 .. list-table::
    :header-rows: 1

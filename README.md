@@ -44,6 +44,10 @@ start: core 1,753.92 x 1,753.92 um, die 2,479.68 x 2,479.68 um (die_area_um2 6,1
 utilization of the core less the keep-out. A later RTL change needs a reason from a report, a
 review finding or a failing test.
 
+| commit | change | reason |
+|---|---|---|
+| 12fa486 | measurement unit: the epoch target's borrow is a direct compare and the decrement runs beside it (proven equivalent) | setup -2.03 ns at `target_block` in the sign-off run on the first trial layout, a 60-level path |
+
 ## Open items
 
 - The trial GDS comes from the router's first two passes (5,474 violations left) with no antenna
