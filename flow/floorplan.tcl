@@ -127,9 +127,9 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 }
 
 # the router lets a wire end and its via reach up to 0.05 um past an obstruction's edge, so the
-# routing layers get a 1 um strip outside the keep-out's west and south edges
+# routing layers above Metal2 get a 1 um strip outside the keep-out's west and south edges
 set keepout_margin [expr {round(1.0 * $dbu)}]
-foreach layer {Metal2 Metal3 Metal4 Metal5} {
+foreach layer {Metal3 Metal4 Metal5} {
   odb::dbObstruction_create $block [$tech findLayer $layer] [expr {$x1 - $keepout_margin}] [expr {$y1 - $keepout_margin}] $x1 $y2
   odb::dbObstruction_create $block [$tech findLayer $layer] $x1 [expr {$y1 - $keepout_margin}] $x2 $y1
 }
