@@ -284,15 +284,33 @@ while {[llength $pending]} {
     }
   }
 }
+# a tap further than sram_tap_reach from the SRAM's clock pin leaves an unbuffered clock wire that
+# the placement estimate times far too early: at global route such a 880 um wire gave the
+# buffer's input a 3.5 ns slew and clocked two SRAMs 1.7 ns late. Within reach, the nearest tap
+# that is early enough serves; if none is, the earliest tap within reach, at a smaller lead.
+set sram_tap_reach [expr {round(250.0 * [$block getDbUnitsPerMicron])}]
 proc nearest_candidate {x y latest} {
   set best ""
+  set earliest ""
   foreach candidate $::candidates {
     lassign $candidate net time location
     set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
+    if {$distance > $::sram_tap_reach} {
+      continue
+    }
     if {$time <= $latest && ($best eq "" || $distance < $best_distance)} {
       set best $candidate
       set best_distance $distance
     }
+    if {$earliest eq "" || $time < [lindex $earliest 1]} {
+      set earliest $candidate
+    }
+  }
+  if {$best eq ""} {
+    set best $earliest
+  }
+  if {$best eq ""} {
+    error "cts: no core_clk tree net within reach of the SRAM clock pin at $x $y"
   }
   return $best
 }
@@ -327,6 +345,13 @@ foreach round {1 2 3} {
       [$sram_buffer($inst) findITerm A] connect [lindex $tap($inst) 0]
     }
   }
+}
+foreach inst $srams {
+  lassign $tap($inst) net time location
+  set x [[[$inst findITerm A_CLK] getBBox] xCenter]
+  set y [[[$inst findITerm A_CLK] getBBox] yCenter]
+  puts [format "cts: %s taps %s, driver %.1f um away, tap at %.2f ns" [$inst getName] [$net getName] \
+    [expr {(abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)) / $dbu}] $time]
 }
 foreach round {1 2} {
   estimate_parasitics -placement
