@@ -8,7 +8,7 @@ BACKEND_SETTINGS = flow/settings.tcl flow/common.tcl flow/corners.tcl $(CONSTRAI
 TIMING_MODES = func shift bist
 KLAYOUT = QT_QPA_PLATFORM=offscreen klayout
 
-.PHONY: cts spares global_route decap detail_route route_repair fill final gds backend check_keepout
+.PHONY: cts spares global_route decap detail_route route_repair fill final gds backend check_keepout final_picture
 
 # setup at slow and hold at both corners in every mode, after each stage
 $(FLOW)/reports/timing_%_func.rpt: $(FLOW)/%.odb flow/stage_timing.tcl $(BACKEND_SETTINGS)
@@ -59,8 +59,11 @@ $(FLOW)/5_3_repair.odb: $(FLOW)/5_3_repair_shift.odb flow/route_repair.tcl
 	REPAIR_MODE=func REPAIR_INPUT=5_3_repair_shift REPAIR_OUTPUT=5_3_repair \
 	  $(ROUTE_OPENROAD) flow/route_repair.tcl 2>&1 | tee $(LOGS)/5_3_repair.log
 
-# ROUTE_REPAIR=0 fills the routed database as it is, for a first GDS without the repair
-ROUTE_REPAIR ?= 1
+# ROUTE_REPAIR=0 fills the routed database as it is. It is the default while the route repair's
+# incremental routing in a new session fails: the first try stopped on 82 diagonal wires at the
+# SRAM pins (DRT-1010), the second found 728,212 violations after its first pass, while the same
+# database read into a new session and routed again without the repair had none at 10% of that pass
+ROUTE_REPAIR ?= 0
 FILL_INPUT = $(if $(filter 1,$(ROUTE_REPAIR)),5_3_repair,5_3_route)
 fill: $(FLOW)/5_4_fill.odb
 $(FLOW)/5_4_fill.odb: $(FLOW)/$(FILL_INPUT).odb flow/fill.tcl
@@ -70,6 +73,11 @@ final: $(FLOW)/6_final.odb $(FLOW)/reports/timing_6_final_func.rpt
 $(FLOW)/6_final.odb: $(FLOW)/5_4_fill.odb flow/final.tcl
 	$(BACKEND_OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/6_final.log
 $(FLOW)/6_final.def $(FLOW)/6_final.v $(FLOW)/scan_chains.txt: $(FLOW)/6_final.odb
+
+# picture of the final layout for the run records
+final_picture: $(FLOW)/reports/final_layout.png
+$(FLOW)/reports/final_layout.png: $(FLOW)/6_final.odb flow/final_picture.tcl
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads 2 flow/final_picture.tcl 2>&1 | tee $(LOGS)/6_final_picture.log
 
 # gds with the kit's cells, pads and srams, the seal ring and metal fill
 gds: $(FLOW)/6_final.gds check_keepout
@@ -83,4 +91,4 @@ check_keepout: $(FLOW)/6_final.gds $(FLOW)/6_final.def flow/keepout.py
 	  -rd bad_file=$(FLOW)/keepout_metal3.gds -r flow/keepout.py
 	! $(KLAYOUT) -zz -rd gds_file=$(FLOW)/keepout_metal3.gds -rd def_file=$(FLOW)/6_final.def -r flow/keepout.py
 
-backend: cts spares global_route decap detail_route route_repair fill final gds
+backend: cts spares global_route decap detail_route route_repair fill final gds final_picture

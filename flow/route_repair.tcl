@@ -22,6 +22,25 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# and which pins each net joins: removing a buffer merges two nets whose pins all stay, and the
+# merged wire then has a diagonal jump between the buffer's pins, which stops the router (DRT-1010)
+proc net_pins {net} {
+  set names {}
+  foreach iterm [$net getITerms] {
+    lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend names [$bterm getName]
+  }
+  lsort $names
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+
 # decap fills every free site, so it leaves for the repair and comes back after it
 remove_fillers
 
@@ -56,11 +75,30 @@ insert_decap -target_cap 10000 -cells {sg13g2_decap_8 0.037 sg13g2_decap_4 0.018
 global_connect
 check_placement -verbose
 
-# the router keeps no wire on a net whose pins moved, changed or are new
+# the router keeps no wire on a net whose pins moved, changed or are new, or that joins other pins
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name] || [dict get $before $name] ne [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} &&
+      (![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net])} {
+    dict set touched $name $net
+  }
+}
+# the router reads back its own off-grid stubs at the SRAM pins as diagonal wires (DRT-1010, 82 of
+# them on a first try), so every net on an SRAM pin is routed again too
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
