@@ -56,6 +56,7 @@ close $channel
 # parasitics for the timing report
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef build/flow/6_final.spef
+read_spef build/flow/6_final.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns -max
