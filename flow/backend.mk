@@ -91,4 +91,4 @@ check_keepout: $(FLOW)/6_final.gds $(FLOW)/6_final.def flow/keepout.py
 	  -rd bad_file=$(FLOW)/keepout_metal3.gds -r flow/keepout.py
 	! $(KLAYOUT) -zz -rd gds_file=$(FLOW)/keepout_metal3.gds -rd def_file=$(FLOW)/6_final.def -r flow/keepout.py
 
-backend: cts spares global_route decap detail_route route_repair fill final gds final_picture
+backend: cts spares global_route decap detail_route $(if $(filter 1,$(ROUTE_REPAIR)),route_repair) fill final gds final_picture

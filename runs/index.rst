@@ -98,6 +98,15 @@ slack in that clock's group; "overall" includes the ``spi_cs_n`` crossing (revie
      - 5,474 router violations left; LVS 629 shorts; routing check 1,696 shorts; DRC not finished
      - 3.08
      - first-full-pass
+   * - SRAM clock taps within 250 um, keep-out strip off Metal2
+     - GDS from the routed database, no route repair
+     - -3.93 / -3.93 (sign-off, extracted)
+     - -128.7 (func setup, sign-off)
+     - -0.77 fast, -1.13 slow; shift -2.96 slow
+     - 0
+     - 0 router violations; sign-off drc, lvs and routing not finished when recorded
+     - 3.08
+     - second-full-pass
 
 Other records: trial synthesis and the lane count (trial-synthesis), and the bench, mutants and
 coverage on the RTL (function-checks).

@@ -9,31 +9,35 @@ input. A host reaches the registers and memories over SPI. The chip is one flat 
 `doris_chip`, with a 72-site pad ring on a 2.48 mm die, eight SRAM macros and about 47,400 logic
 cells.
 
-![routed design](runs/figures/final_first_full_pass.png)
+![routed design](runs/figures/final_second_full_pass.png)
 
 The design is **not signed off**. The flow runs from the RTL to a GDS with seal ring and metal
-fill, and the full `signoff` run has been started on a trial GDS from the router's first passes.
-Every check that failed on it is listed in `signoff/pending` with its figure and cause.
+fill; the second full pass routed with no router violations, and the full `signoff` run on that
+GDS (the second-pass sign-off) is recorded in `runs/2026-12-21-second-full-pass.rst`. Every check
+that failed on it is listed in `signoff/pending` with its figure and cause. Timing is the main
+miss: the GDS carries no repair after routing, because the route repair's incremental routing
+does not work yet (see open items).
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 120 MHz at the slow corner, hold at every corner | setup -2.03 ns, hold -1.81 ns (slow), removal -0.96 ns | first full pass, sign-off on the trial GDS |
-| placed timing | slow-corner WNS no worse than -0.42 ns before routing | +0.15 ns | first full pass, placement |
-| utilization | 52% at placement start | 51.3% (flow), 52.71% (utilization check after global placement) | first full pass, placement |
-| block processing | at most 4,864 core cycles a block | 4,302 cycles | sign-off on the trial GDS, bench test=workload |
-| loop update | at most 32 cycles from state read to NCO words written | 29 cycles | sign-off on the trial GDS, bench test=workload |
-| size | about 31,000 cells (estimate), NUM_LANES 3 to 5 | 47,404 logic cells at NUM_LANES = 3 | first full pass, placement |
-| scan | six chains balanced within 5% | six chains of 1,470 to 1,471 flops, shift simulation passes on the final netlist | first full pass, own checks |
-| memory BIST | March C- on all eight SRAMs | passes on the RTL and both netlists | sign-off on the trial GDS, bench and gatesim |
-| bench quality | coverage 90%, mutants 26 of 30 and 14 of 20 | lines 98.5%, branches 98.2%, mutants 28 of 30 and 20 of 20 | sign-off on the trial GDS |
-| static IR drop | at most 2% per rail at 1.25 times the workload | not computed (no power figure, see open items) | sign-off on the trial GDS |
-| current density | under 70% of the DC limit at 1.25 times the workload | not measured (no currents from sign-off) | own check on the sign-off run's currents |
-| antenna, density, DRC, LVS | clean on the final GDS with seal ring and fill | antenna: 13 nets over; LVS: 629 shorts; DRC still running when this was written; 5,474 router violations left | sign-off on the trial GDS |
-| keep-out | no Metal1 to Metal5 in the process monitor's keep-out | 4 shapes reach up to 0.05 um into it | first full pass, keep-out check |
-| decap | in all free row space, at least 4% of placed cell area | 86.7% of placed cell area | first full pass, own checks |
-| spare cells | about 2% of instances, a cluster within 150 um of every core point | 2.13%, every cell site within 126.8 um (points inside SRAMs up to 217 um) | first full pass, own checks |
+| core clock | 120 MHz at the slow corner, hold at every corner | setup -3.93 ns (BIST collar of state SRAM B), hold -1.13 ns slow, -0.77 ns fast; removal -0.41 ns; shift hold -2.96 ns | second-pass sign-off |
+| placed timing | slow-corner WNS no worse than -0.42 ns before routing | +0.07 ns | second full pass, placement |
+| utilization | 52% at placement start | 52.71% (utilization check after global placement) | second full pass, own checks |
+| block processing | at most 4,864 core cycles a block | 4,303 cycles | second-pass sign-off, bench test=workload |
+| loop update | at most 32 cycles from state read to NCO words written | 29 cycles | second-pass sign-off, bench test=workload |
+| size | about 31,000 cells (estimate), NUM_LANES 3 to 5 | 47,402 logic cells at NUM_LANES = 3 | second full pass, placement |
+| scan | six chains balanced within 5% | six chains of 1,470 to 1,471 flops; the shift simulation passes on the final netlist | second full pass, own checks |
+| memory BIST | March C- on all eight SRAMs | passes on the RTL and both netlists (bench, gatesim) | second-pass sign-off |
+| bench quality | coverage 90%, mutants 26 of 30 and 14 of 20 | coverage and mutants pass; survivors 7 and 22 (open items) | second-pass sign-off |
+| power and IR drop | static drop at most 2% per rail at 1.25 times the workload | power and ir pass | second-pass sign-off |
+| current density | under 70% of the DC limit at 1.25 times the workload | not judged: the own check cannot map 774,642 of the solver's 1,989,970 segments to supply shapes and fails; over the segments it maps, the worst is 38.1% (VDD Metal1) | second-pass own checks |
+| antenna | no violation | 1 net (ratio 290 against 200) | second-pass sign-off |
+| keep-out | no Metal1 to Metal5 in the process monitor's keep-out | no shape | second full pass, keep-out check |
+| decap | in all free row space, at least 4% of placed cell area | 86.72% of placed cell area | second full pass, own checks |
+| spare cells | about 2% of instances, a cluster within 150 um of every core point | 2.12%, every cell site within 134.4 um (points inside SRAMs up to 218 um) | second full pass, own checks |
+| router | no violation after detailed routing | 0 after the tenth pass, 0 after the antenna round | second full pass, detailed route |
 
 The runs are recorded in `runs/`, and `runs/index.rst` has the table of flow runs.
 
@@ -50,22 +54,28 @@ review finding or a failing test.
 
 ## Open items
 
-- The trial GDS comes from the router's first two passes (5,474 violations left) with no antenna
-  round and no repair after routing, so routing, antenna, electrical and timing checks fail on it.
-  The full router run reaches 20 passes; its time on twelve threads is not known yet.
-- Timing (sign-off on the trial GDS): setup -2.03 ns on the measurement unit's epoch target block,
-  a 60-level path that needs a register stage or a shorter form; hold -1.81 ns behind one
-  core_clk leaf buffer that was legalized across the meas SRAM from its loads; removal -0.96 ns on
-  the TRACK_RESET tree; recovery -1.30 ns on the rst_n bypass in shift.
-- The port constraints count from the mean register arrival, while the limits judge the ADC, SPI
-  and scan ports against the pin edge (sdc check).
-- Power and IR drop were not computed: the workload run's ADC clock averages 20.21 ns since its
-  early-block checks were added; they need a run of their own. The current-density check then has
-  no input and fails.
-- The spares' supply pins were left unconnected (grid check); the spares stage now repeats the
-  supply rules, which is not rebuilt yet.
-- The keep-out check fails by 4 shapes that reach up to 0.05 um into the keep-out; the routing
-  obstructions need a margin.
+- Timing (second-pass sign-off): setup -3.93 ns from `u_core.u_mbist.u_collar_state_b`'s
+  `expect_value` to its `fail` flag, with 0.45 to 0.56 pF clock wires in the BIST gated tree
+  and a 484 fF data net; hold -1.13 ns (slow) on BIST collar scan inputs; removal -0.41 ns from
+  the core reset synchronizer to the state B collar; shift hold -2.96 ns from `scan_in[3]` into
+  lane 0. The BIST collars' registers and their gated tree span the die; they need placing by
+  their SRAMs, and the routed design needs its repair.
+- Route repair: the stage's incremental routing in a new session fails (82 DRT-1010 diagonal
+  wires at SRAM pins on the first try, 728,212 violations after the first pass on the second),
+  while the same routed database, read into a new session and routed again without the repair,
+  had no violation at 10% of the first pass. `ROUTE_REPAIR=0` is the default until it works.
+- The flow's routed-stage timing read wire capacitance as zero until commit bcc3c4d (the
+  parasitics are now written out and read back). With that fix the final database reads setup
+  -2.88 ns and hold -0.91 ns at the fast corner, against sign-off's -3.93 and -0.77 ns; sign-off
+  also gives the vias resistance, which the flow does not.
+- Electrical (sign-off): 280 pins over slew and 120 over capacitance at the slow corner; the
+  worst are the scan-out pad input (4.95 ns) and the state port A read register (581 fF).
+- Clocks: clock-pin slew 1,136 ps at 9 registers of state port A's read data (typical corner).
+- Antenna: one net over the rule (ratio 290 against 200) after the flow's one diode round.
+- Current density: the project's check cannot map 774,642 of the solver's 1,989,970 segments
+  (682,773 of them diagonal links, up to 88.6 um long) to supply shapes of the final database,
+  so it fails; it was written against test cases of orthogonal wiring. Over the segments it
+  maps, the worst is 38.1% of the DC limit (VDD, Metal1).
 - The routing check reads the 46 signal ports on the bond pads' TopMetal2 as signals above
   Metal5. A padded die needs its ports there; the limit's top layer is meant for routing, so that
   item stays pending with this reason.
@@ -73,9 +83,12 @@ review finding or a failing test.
   flag without its reset); no pin-level test can catch them.
 - The spare-cell target read literally (every core point) cannot be met beside the beacon SRAM in
   the south-east corner; the check judges every point where a cell can sit.
+- The SRAM clock taps are now kept within 250 um of the SRAM's clock pin; where no early tree net
+  lies in reach, the SRAM leads its registers by less than the plan's 0.5 ns (stateA 0.09 ns,
+  scheduler 0.16, stateB 0.26, meas 0.32).
 
 Every failing sign-off check has its row in `signoff/pending`. The record of this pass is
-`runs/2026-12-21-first-full-pass.rst`.
+`runs/2026-12-21-second-full-pass.rst`.
 
 ## Building and testing
 
@@ -100,10 +113,11 @@ the stitched placement.
 | `make signoff` | everything above from a clean checkout, then `signoff run signoff/doris.toml` in full and the project's own checks |
 | `make own_checks` | scan shift simulation on the final netlist, four-state reset simulation, current density, decap share, spare cells, utilization |
 
-Each stage writes its database under `build/flow` and is redone when the content of its inputs
-changes. The back-end stages run on eight threads and detailed routing on twelve, and results
-repeat at those counts. `ROUTE_REPAIR=0` fills the routed database without the route repair,
-and `ROUTE_ITERATIONS` bounds the router's passes for a quick trial layout.
+Each synthesis and placement stage is redone when the content of its inputs changes; the
+back-end stages follow their inputs' dates. The back-end stages run on eight threads and detailed
+routing on twelve, and results repeat at those counts. `ROUTE_REPAIR=0`, the default for now,
+fills the routed database without the route repair (`ROUTE_REPAIR=1` runs it), and
+`ROUTE_ITERATIONS` bounds the router's passes for a quick trial layout.
 
 | folder | contents |
 |---|---|
