@@ -34,6 +34,7 @@ does not work yet (see open items).
 | power and IR drop | static drop at most 2% per rail at 1.25 times the workload | power and ir pass | second-pass sign-off |
 | current density | under 70% of the DC limit at 1.25 times the workload | not judged: the own check cannot map 774,642 of the solver's 1,989,970 segments to supply shapes and fails; over the segments it maps, the worst is 38.1% (VDD Metal1) | second-pass own checks |
 | antenna | no violation | 1 net (ratio 290 against 200) | second-pass sign-off |
+| LVS and routing | clean on the final GDS | LVS passes (SRAMs, pads and bond pads as black boxes); routing passes every item but the ports' top layer (open items) | second-pass sign-off |
 | keep-out | no Metal1 to Metal5 in the process monitor's keep-out | no shape | second full pass, keep-out check |
 | decap | in all free row space, at least 4% of placed cell area | 86.72% of placed cell area | second full pass, own checks |
 | spare cells | about 2% of instances, a cluster within 150 um of every core point | 2.12%, every cell site within 134.4 um (points inside SRAMs up to 218 um) | second full pass, own checks |
