@@ -272,7 +272,8 @@ GDS. Results as the command printed them, in the order it finished them:
    FAIL  ir           2 of 3 items passed (only: nothing fails under the pending row doris:ir)
    OPEN  routing      5 of 6 items passed (only top_layer: the 46 signal ports on the bond pads' TopMetal2)
    FAIL  lvs          22 of 23 items passed (only: nothing fails under the pending row doris:lvs)
-   ...   drc, goals, record, levels and faults had not finished when this record was written
+   ...   drc, goals, record, levels and faults had not finished when this record was written;
+         of drc, the density table and two of the extra rule sets had finished
 
 The grid, sdc, ir and lvs failures are stale pending rows: the spares' supply pins are
 connected, the port budgets count from the pin edge, power and drop now pass, and the layout
@@ -312,6 +313,12 @@ What each open check says, and its cause:
    * - antenna
      - 1 net: ``net20769`` on Metal4 at ``fanout19834/A``, ratio 290.34 against 200
      - the flow's one diode round left it, as its own count said
+   * - drc (density table, finished)
+     - M2Fil.h 21.06% and M3Fil.h 22.22% against at least 25% in the 800 um window at
+       (1200, 1200) um; every other window and layer meets its density
+     - the window holds the process monitor's keep-out, 350 x 350 um with no Metal1 to Metal5
+       (19% of the window); the rest of the window would need 30.9% Metal2. The project's fill
+       (2 um and 1 um squares, 0.44 um apart) is too sparse beside the keep-out
 
 Project's own checks
 --------------------
@@ -344,3 +351,7 @@ What the next pass needs
   a placement attraction), and build the gated tree so that no branch crosses the die.
 * A working route repair, found by bisecting the repair session's steps on ``5_3_route.odb``.
 * The current-density check's reading of the solver's links between nodes.
+* Denser Metal2 and Metal3 fill in the window that holds the keep-out.
+* The BIST gated tree's long wires: the tree buffers that the tree stage moves across an SRAM
+  lengthen their input wires, which the placement estimate does not price; that step needs a
+  check on the moved buffer's input wire.
