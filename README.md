@@ -13,7 +13,9 @@ cells.
 
 The design is **not signed off**. The flow runs from the RTL to a GDS with seal ring and metal
 fill; the second full pass routed with no router violations, and the full `signoff` run on that
-GDS (the second-pass sign-off) is recorded in `runs/2026-12-21-second-full-pass.rst`. Every check
+GDS (the second-pass sign-off) is recorded in `runs/2026-12-21-second-full-pass.rst` as far as
+it had gone when written: every check but the main DRC deck, some extra rule sets and the
+project-level checks (goals, record, levels, faults). Every check
 that failed on it is listed in `signoff/pending` with its figure and cause. Timing is the main
 miss: the GDS carries no repair after routing, because the route repair's incremental routing
 does not work yet (see open items).
@@ -31,7 +33,7 @@ does not work yet (see open items).
 | scan | six chains balanced within 5% | six chains of 1,470 to 1,471 flops; the shift simulation passes on the final netlist | second full pass, own checks |
 | memory BIST | March C- on all eight SRAMs | passes on the RTL and both netlists (bench, gatesim) | second-pass sign-off |
 | bench quality | coverage 90%, mutants 26 of 30 and 14 of 20 | coverage and mutants pass; survivors 7 and 22 (open items) | second-pass sign-off |
-| power and IR drop | static drop at most 2% per rail at 1.25 times the workload | power and ir pass | second-pass sign-off |
+| power and IR drop | static drop at most 2% per rail at 1.25 times the workload | power and ir pass; worst drop VDD 4.74 mV (0.40%), VSS 0.27%, fed at the six supply pads | second-pass sign-off |
 | current density | under 70% of the DC limit at 1.25 times the workload | not judged: the own check cannot map 774,642 of the solver's 1,989,970 segments to supply shapes and fails; over the segments it maps, the worst is 38.1% (VDD Metal1) | second-pass own checks |
 | antenna | no violation | 1 net (ratio 290 against 200) | second-pass sign-off |
 | density | every 800 um window at least 25% per metal | Metal2 21.06% and Metal3 22.22% in the window that holds the keep-out; every other window meets (the deck's other rules had not finished when written) | second-pass sign-off, drc |
