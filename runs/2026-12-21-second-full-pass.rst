@@ -215,11 +215,13 @@ mode and did not finish:
   nets): the router's first pass reported 728,212 violations (Metal3 shorts 187,694, Metal5
   186,041, Metal2 minimum area 162,103) and the run was stopped.
 
-A check of the tool alone: ``5_3_route.odb`` read into a new session and routed again with no
-repair showed 0 violations at 10% of the first pass (stopped there to free the cores for the
-sign-off run). So the fault lies in what the repair session does before routing (the
-incremental global route opened in a new session, the decap taken out and put back, or the
-wires destroyed), not in reading the routed database. Until that is found the GDS is filled
+Three checks of the steps one at a time, each on ``5_3_route.odb`` in a new session and each
+stopped at 10% of the router's first pass with 0 violations: (A) the database routed again as
+read; (B) the same after ``global_route -start_incremental`` and ``-end_incremental`` with no
+edit between them; (C) the same after the decap was taken out, inserted again as the repair
+does and connected. So neither reading the database, nor opening and closing the incremental
+global route, nor the decap round causes the fault; what is left is the repair's edits
+themselves with the wires destroyed on the nets they touch, which has not been tried alone. Until that is found the GDS is filled
 from the routed database (``ROUTE_REPAIR=0``, now the default).
 
 Fill, final views and GDS

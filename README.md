@@ -66,8 +66,9 @@ review finding or a failing test.
   their SRAMs, and the routed design needs its repair.
 - Route repair: the stage's incremental routing in a new session fails (82 DRT-1010 diagonal
   wires at SRAM pins on the first try, 728,212 violations after the first pass on the second),
-  while the same routed database, read into a new session and routed again without the repair,
-  had no violation at 10% of the first pass. `ROUTE_REPAIR=0` is the default until it works.
+  while the same routed database read into a new session, with the incremental global route
+  opened and closed, or with the decap taken out and put back, routed with no violation at 10%
+  of the first pass. `ROUTE_REPAIR=0` is the default until it works.
 - The flow's routed-stage timing read wire capacitance as zero until commit bcc3c4d (the
   parasitics are now written out and read back). With that fix the final database reads setup
   -2.88 ns and hold -0.91 ns at the fast corner, against sign-off's -3.93 and -0.77 ns; sign-off
