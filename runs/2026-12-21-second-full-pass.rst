@@ -220,8 +220,11 @@ stopped at 10% of the router's first pass with 0 violations: (A) the database ro
 read; (B) the same after ``global_route -start_incremental`` and ``-end_incremental`` with no
 edit between them; (C) the same after the decap was taken out, inserted again as the repair
 does and connected. So neither reading the database, nor opening and closing the incremental
-global route, nor the decap round causes the fault; what is left is the repair's edits
-themselves with the wires destroyed on the nets they touch, which has not been tried alone. Until that is found the GDS is filled
+global route, nor the decap round causes the fault. A fourth check (D) ran the repair session
+as committed but without rerouting the SRAM-pin nets: it stopped again on 108 DRT-1010 errors at
+the same SRAM pin rows (meas, scheduler and state SRAMs), on nets whose pins the repair had not
+changed. So the diagonal wires arise in the repair's own edits or the legalization around them,
+and rerouting the SRAM-pin nets as well turns that stop into a failed route; neither is solved. Until that is found the GDS is filled
 from the routed database (``ROUTE_REPAIR=0``, now the default).
 
 Fill, final views and GDS
