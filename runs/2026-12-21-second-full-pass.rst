@@ -278,7 +278,7 @@ GDS. Results as the command printed them, in the order it finished them:
    OPEN  routing      5 of 6 items passed (only top_layer: the 46 signal ports on the bond pads' TopMetal2)
    FAIL  lvs          22 of 23 items passed (only: nothing fails under the pending row doris:lvs)
    ...   drc, goals, record, levels and faults had not finished when this record was written;
-         of drc, the density table and two of the extra rule sets had finished
+         of drc, every deck but one extra rule set had finished
 
 The grid, sdc, ir and lvs failures are stale pending rows: the spares' supply pins are
 connected, the port budgets count from the pin edge, power and drop now pass, and the layout
@@ -318,6 +318,13 @@ What each open check says, and its cause:
    * - antenna
      - 1 net: ``net20769`` on Metal4 at ``fanout19834/A``, ratio 290.34 against 200
      - the flow's one diode round left it, as its own count said
+   * - drc (main deck, back end)
+     - 931 Pad.fR items, pad exits shorter than the recommended 7 um (Metal2 532, TopMetal2 111,
+       Metal3 to TopMetal1 72 each, one a pad); 15 nofill markers off the 5 nm grid
+       (Metal1 to Metal5, three corners each)
+     - the routes leave the pad cells' pins without a straight 7 um exit; the keep-out's edge at
+       1,766.016 um (a fraction of the core) is not snapped to the 5 nm grid. The front-end and
+       well decks and five of the six extra rule sets found nothing
    * - drc (density table, finished)
      - M2Fil.h 21.06% and M3Fil.h 22.22% against at least 25% in the 800 um window at
        (1200, 1200) um; every other window and layer meets its density
@@ -356,7 +363,8 @@ What the next pass needs
   a placement attraction), and build the gated tree so that no branch crosses the die.
 * A working route repair, found by bisecting the repair session's steps on ``5_3_route.odb``.
 * The current-density check's reading of the solver's links between nodes.
-* Denser Metal2 and Metal3 fill in the window that holds the keep-out.
+* Denser Metal2 and Metal3 fill in the window that holds the keep-out, the keep-out's edge on the
+  5 nm grid, and straight 7 um exits from the pads.
 * The BIST gated tree's long wires: the tree buffers that the tree stage moves across an SRAM
   lengthen their input wires, which the placement estimate does not price; that step needs a
   check on the moved buffer's input wire.

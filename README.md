@@ -14,8 +14,8 @@ cells.
 The design is **not signed off**. The flow runs from the RTL to a GDS with seal ring and metal
 fill; the second full pass routed with no router violations, and the full `signoff` run on that
 GDS (the second-pass sign-off) is recorded in `runs/2026-12-21-second-full-pass.rst` as far as
-it had gone when written: every check but the main DRC deck, some extra rule sets and the
-project-level checks (goals, record, levels, faults). Every check
+it had gone when written: every check but one extra DRC rule set and the project-level checks
+(goals, record, levels, faults). Every check
 that failed on it is listed in `signoff/pending` with its figure and cause. Timing is the main
 miss: the GDS carries no repair after routing, because the route repair's incremental routing
 does not work yet (see open items).
@@ -36,7 +36,7 @@ does not work yet (see open items).
 | power and IR drop | static drop at most 2% per rail at 1.25 times the workload | power and ir pass; worst drop VDD 4.74 mV (0.40%), VSS 0.27%, fed at the six supply pads | second-pass sign-off |
 | current density | under 70% of the DC limit at 1.25 times the workload | not judged: the own check cannot map 774,642 of the solver's 1,989,970 segments to supply shapes and fails; over the segments it maps, the worst is 38.1% (VDD Metal1) | second-pass own checks |
 | antenna | no violation | 1 net (ratio 290 against 200) | second-pass sign-off |
-| density | every 800 um window at least 25% per metal | Metal2 21.06% and Metal3 22.22% in the window that holds the keep-out; every other window meets (the deck's other rules had not finished when written) | second-pass sign-off, drc |
+| DRC and density | clean; every 800 um window at least 25% per metal | Metal2 21.06% and Metal3 22.22% in the window that holds the keep-out; 931 pad exits under the recommended 7 um; 15 nofill corners off grid (open items) | second-pass sign-off, drc |
 | LVS and routing | clean on the final GDS | LVS passes (SRAMs, pads and bond pads as black boxes); routing passes every item but the ports' top layer (open items) | second-pass sign-off |
 | keep-out | no Metal1 to Metal5 in the process monitor's keep-out | no shape | second full pass, keep-out check |
 | decap | in all free row space, at least 4% of placed cell area | 86.72% of placed cell area | second full pass, own checks |
@@ -77,9 +77,11 @@ review finding or a failing test.
   worst are the scan-out pad input (4.95 ns) and the state port A read register (581 fF).
 - Clocks: clock-pin slew 1,136 ps at 9 registers of state port A's read data (typical corner).
 - Antenna: one net over the rule (ratio 290 against 200) after the flow's one diode round.
-- Density (DRC): the 800 um window at (1200, 1200) um holds the metal-free keep-out (19% of the
-  window) and has 21.06% Metal2 and 22.22% Metal3 against 25%; the fill beside the keep-out must
-  be denser. The rest of the deck had not finished when this was written.
+- DRC: the 800 um window at (1200, 1200) um holds the metal-free keep-out (19% of the window) and
+  has 21.06% Metal2 and 22.22% Metal3 against 25%, so the fill beside the keep-out must be
+  denser; 931 pad exits are shorter than the recommended 7 um (Pad.fR); the keep-out's nofill
+  corners at 1,766.016 um are off the 5 nm grid (15 items). One extra rule set had not finished
+  when this was written; the other decks found nothing.
 - Current density: the project's check cannot map 774,642 of the solver's 1,989,970 segments
   (682,773 of them diagonal links, up to 88.6 um long) to supply shapes of the final database,
   so it fails; it was written against test cases of orthogonal wiring. Over the segments it
