@@ -277,10 +277,17 @@ GDS. Results as the command printed them, in the order it finished them:
    FAIL  ir           2 of 3 items passed (only: nothing fails under the pending row doris:ir)
    OPEN  routing      5 of 6 items passed (only top_layer: the 46 signal ports on the bond pads' TopMetal2)
    FAIL  lvs          22 of 23 items passed (only: nothing fails under the pending row doris:lvs)
-   ...   drc, goals, record, levels and faults had not finished when this record was written;
-         of drc, every deck but one extra rule set had finished
+   FAIL  drc          3 of 10 items passed
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL doris (not signed off): 19 passed; failed: grid, ir, drc, lvs, sdc; open: routing, antenna, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
 
-The grid, sdc, ir and lvs failures are stale pending rows: the spares' supply pins are
+The run took 6,925 s to its last check (drc). Its figures are in ``runs/signoff.csv``.
+
+The verdict is FAIL rather than OPEN because of drc, which had no pending row during the run
+(the row is added now), and because the grid, sdc, ir and lvs failures are stale pending rows: the spares' supply pins are
 connected, the port budgets count from the pin edge, power and drop now pass, and the layout
 matches its netlist (the SRAMs, pads and bond pads as black boxes); those rows and the routing
 row, whose every item but the ports' top layer now passes, are taken out of ``signoff/pending``. The bench's workload run gave 4,303 core cycles a block (at most
@@ -318,13 +325,12 @@ What each open check says, and its cause:
    * - antenna
      - 1 net: ``net20769`` on Metal4 at ``fanout19834/A``, ratio 290.34 against 200
      - the flow's one diode round left it, as its own count said
-   * - drc (main deck, back end)
-     - 931 Pad.fR items, pad exits shorter than the recommended 7 um (Metal2 532, TopMetal2 111,
-       Metal3 to TopMetal1 72 each, one a pad); 15 nofill markers off the 5 nm grid
-       (Metal1 to Metal5, three corners each)
-     - the routes leave the pad cells' pins without a straight 7 um exit; the keep-out's edge at
-       1,766.016 um (a fraction of the core) is not snapped to the 5 nm grid. The front-end and
-       well decks and five of the six extra rule sets found nothing
+   * - drc (grid)
+     - nofill markers off the 5 nm grid, Metal1 to Metal5, at three corners of the keep-out
+     - the keep-out's edge at 1,766.016 um (a fraction of the core) is not snapped to the 5 nm
+       grid. The deck also lists 931 pad exits shorter than the recommended 7 um (Pad.fR, a
+       recommendation that sign-off does not count); the front-end and well decks and the extra
+       rule sets found nothing
    * - drc (density table, finished)
      - M2Fil.h 21.06% and M3Fil.h 22.22% against at least 25% in the 800 um window at
        (1200, 1200) um; every other window and layer meets its density

@@ -104,7 +104,7 @@ slack in that clock's group; "overall" includes the ``spi_cs_n`` crossing (revie
      - -128.7 (func setup, sign-off)
      - -0.77 fast, -1.13 slow; shift -2.96 slow
      - 0
-     - 0 router violations; LVS and routing pass (but the ports' top layer); DRC: density in the keep-out window, 931 pad exits, 15 off-grid nofill corners; one extra rule set not finished when recorded
+     - 0 router violations; LVS and routing pass (but the ports' top layer); DRC: density in the keep-out window and 15 off-grid nofill corners; SIGNOFF FAIL
      - 3.08
      - second-full-pass
 

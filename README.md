@@ -14,8 +14,8 @@ cells.
 The design is **not signed off**. The flow runs from the RTL to a GDS with seal ring and metal
 fill; the second full pass routed with no router violations, and the full `signoff` run on that
 GDS (the second-pass sign-off) is recorded in `runs/2026-12-21-second-full-pass.rst` as far as
-it had gone when written: every check but one extra DRC rule set and the project-level checks
-(goals, record, levels, faults). Every check
+ended: SIGNOFF FAIL, with drc, which had no pending row during the run, and four stale pending
+rows, since removed, as the failures. Every check
 that failed on it is listed in `signoff/pending` with its figure and cause. Timing is the main
 miss: the GDS carries no repair after routing, because the route repair's incremental routing
 does not work yet (see open items).
@@ -80,8 +80,8 @@ review finding or a failing test.
 - DRC: the 800 um window at (1200, 1200) um holds the metal-free keep-out (19% of the window) and
   has 21.06% Metal2 and 22.22% Metal3 against 25%, so the fill beside the keep-out must be
   denser; 931 pad exits are shorter than the recommended 7 um (Pad.fR); the keep-out's nofill
-  corners at 1,766.016 um are off the 5 nm grid (15 items). One extra rule set had not finished
-  when this was written; the other decks found nothing.
+  corners at 1,766.016 um are off the 5 nm grid (15 items). Sign-off counts the density and
+  grid items; the pad exits are a recommendation that it does not count.
 - Current density: the project's check cannot map 774,642 of the solver's 1,989,970 segments
   (682,773 of them diagonal links, up to 88.6 um long) to supply shapes of the final database,
   so it fails; it was written against test cases of orthogonal wiring. Over the segments it
