@@ -13,10 +13,10 @@ cells.
 
 The design is **not signed off**. The flow runs from the RTL to a GDS with seal ring and metal
 fill; the second full pass routed with no router violations, and the full `signoff` run on that
-GDS (the second-pass sign-off) is recorded in `runs/2026-12-21-second-full-pass.rst` as far as
-ended: SIGNOFF FAIL, with drc, which had no pending row during the run, and four stale pending
-rows, since removed, as the failures. Every check
-that failed on it is listed in `signoff/pending` with its figure and cause. Timing is the main
+GDS (the second-pass sign-off) is recorded in `runs/2026-12-21-second-full-pass.rst`. It ended
+SIGNOFF FAIL: drc had no pending row during the run, and four pending rows were stale (since
+removed). Every check that failed on it is now listed in `signoff/pending` with its figure and
+cause. Timing is the main
 miss: the GDS carries no repair after routing, because the route repair's incremental routing
 does not work yet (see open items).
 
@@ -36,7 +36,7 @@ does not work yet (see open items).
 | power and IR drop | static drop at most 2% per rail at 1.25 times the workload | power and ir pass; worst drop VDD 4.74 mV (0.40%), VSS 0.27%, fed at the six supply pads | second-pass sign-off |
 | current density | under 70% of the DC limit at 1.25 times the workload | not judged: the own check cannot map 774,642 of the solver's 1,989,970 segments to supply shapes and fails; over the segments it maps, the worst is 38.1% (VDD Metal1) | second-pass own checks |
 | antenna | no violation | 1 net (ratio 290 against 200) | second-pass sign-off |
-| DRC and density | clean; every 800 um window at least 25% per metal | Metal2 21.06% and Metal3 22.22% in the window that holds the keep-out; 931 pad exits under the recommended 7 um; 15 nofill corners off grid (open items) | second-pass sign-off, drc |
+| DRC and density | clean; every 800 um window at least 25% per metal | Metal2 21.06% and Metal3 22.22% in the window that holds the keep-out; 15 nofill corners off grid (open items); the deck also lists 931 pad exits under the recommended 7 um, which sign-off does not count | second-pass sign-off, drc |
 | LVS and routing | clean on the final GDS | LVS passes (SRAMs, pads and bond pads as black boxes); routing passes every item but the ports' top layer (open items) | second-pass sign-off |
 | keep-out | no Metal1 to Metal5 in the process monitor's keep-out | no shape | second full pass, keep-out check |
 | decap | in all free row space, at least 4% of placed cell area | 86.72% of placed cell area | second full pass, own checks |
