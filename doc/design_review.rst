@@ -222,3 +222,136 @@ Runs after the RTL was written found these faults in the design.
      - The core side follows from the measured area (1,753.92 um), with the blocks' origins
        scaled and the channels kept at the plan's widths.
      - CI floorplan check (utilization at placement start)
+
+BIST clocking review
+====================
+
+One clock gate in ``mbist`` clocked the sequencer and all eight collars, and its tree spanned the
+die, so the state B collar missed setup by 3.93 ns in the second-pass sign-off, while flat
+synthesis had merged the collars' equal ``expect_value`` registers into one. The change gives each
+collar its own clock gate and its own March C- sequencer over its macro's depth beside its SRAM,
+started from a chain of run flags in the controller (collar k starts k cycles after collar 0), so
+that only the run flag, done and fail cross the die, each registered at both ends.
+
+In the cases below E0 is the core_clk edge at which ``bist_level`` (``bist_en`` after its
+synchronizer) falls, and E1, E2 and so on are the edges after it. The run flags fall at E1, each
+collar's ``run_q`` at E2, and the collars' registers clear at E3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - The controller cannot see when the collars release their macros, because only done and
+       fail return and done is low after an abort. If ``bist_active`` keeps its present rule, one
+       flop behind ``bist_level``, it falls at E1. The state arbiter then grants a request, the
+       macro input register takes it at E2 and the macro samples it at E3 while the collar's BIST
+       enable is still high, so the access goes unserved. The sample buffer loses the first sample
+       pair after BIST in the same way. A rule of ``bist_level`` or any run flag falls at E2 and
+       leaves no cycle of margin.
+     - high
+     - ``bist_active`` falls at E4, one cycle after the last collar's BIST enable and select fall
+       at E3. The controller makes it from ``bist_level`` and three registered copies of it, with
+       no collar signal involved. The register port refuses memory accesses until E4, and the
+       specification and the interface say that the memories stay busy for four core cycles after
+       ``bist_en`` falls at its synchronizer.
+     - bist, with a new check at every core_clk edge that no macro has its BIST enable high while
+       ``bist_active`` is low and that no functional enable reaches a macro whose BIST enable is
+       high, through a completed and an aborted BIST; gatesim
+   * - B2
+     - A run completes, so the collar's sequencer is idle and only ``run_q`` holds its clock gate
+       open. If the busy term of the gate enable means a running sequencer, the enable is low
+       before E3, because ``run_q`` fell at E2, and the collar gets no edge at E3. Its done, fail,
+       BIST enable and select stay set with the clock stopped, the macro stays on its BIST port and
+       every functional access to it goes unserved until the next BIST. If the busy term is instead
+       every register that is not zero, the read data held in the capture register keeps the gate
+       open for good.
+     - high
+     - The gate enable is ``run_q | run_q_last``, where ``run_q_last`` is ``run_q`` registered once
+       more on the ungated clock at the collar. The gate is then open for exactly one edge (E3)
+       after ``run_q`` falls and closed from E4. At E3 every collar register except the capture
+       register takes its idle value through a synchronous clear while ``run_q`` is low, which has
+       priority over the sequencer. ``run_q`` and ``run_q_last`` are the collar's only ungated
+       registers.
+     - bist (the integ scenario after the first BIST fails when a macro stays on its BIST port)
+       and the new check of B1; the mutants check
+   * - B3
+     - A run ends with ``bist_done`` and ``bist_fail`` high, and ``bist_en`` then goes low for three
+       core cycles, the shortest low that the interface guarantees to be seen. ``bist_level`` is
+       low from E0 and high again after E3. The collars clear at E3 and ``done_sync`` falls only at
+       E4, so at E4 ``bist_level & (&done_sync)`` still reads the old done. ``bist_done`` and
+       ``bist_fail`` fall at E1 and rise again for one cycle at E4, which reports the last run's
+       result at the start of the new one. A one-cycle low of ``bist_level`` stretches this to
+       three cycles.
+     - medium
+     - ``bist_done <= bist_level & run[7] & (&done_sync)`` and ``bist_fail <= bist_level & run[7] &
+       (|fail_sync)``. ``run[7]`` rises at least eight cycles after the chain restarts, when
+       ``done_sync`` and ``fail_sync`` have been low since E4.
+     - bist, with a new check that drops ``bist_en`` for three core cycles after a run that ended
+       with done and fail high, and requires both pins low from then until the new run ends
+   * - B4
+     - The scan stitch traces a flop's clock through buffers and clock gates back to the core_clk
+       pad, so the collars' gated flops and the ungated flops count as one clock tree and a chain
+       passes between them with no lockup latch. Hold at the scan inputs is timed in every mode,
+       and a collar's gated leaves lag the ungated leaves beside them by the gate and its own tree
+       (hold -1.13 ns at collar scan inputs in the second-pass sign-off). The change counts on
+       lockup latches that the stitch does not insert there.
+     - medium
+     - The clock tree stage balances each collar's gated tree against the ungated core_clk leaves,
+       and its run record gives the skew between them. Where that balance is not reached, the scan
+       stitch adds a lockup latch wherever a chain enters or leaves a collar's gated tree.
+     - flow run (hold at the collar scan inputs after the clock tree in func, bist and shift, slow
+       and fast); scan shift simulation on the final netlist
+   * - B5
+     - The bench runs BIST on fault-free memories and checks only that ``bist_done`` rises within
+       1 ms but not in the first 3 us, with ``bist_fail`` low. A collar that skips its reads,
+       compares against a stuck expected value or stops after its fifth element still passes. A
+       collar's compare bit stuck at 0 already survives the mutants check, and the change puts
+       eight sequencers where there was one.
+     - medium
+     - The bench makes one macro of each type fail in turn (a sample buffer, a state memory and the
+       beacon table) by forcing one read-data bit for a whole run. It requires ``bist_fail`` high
+       no later than ``bist_done`` and held until ``bist_en`` falls, and a fault-free run after it
+       with both low. One case forces the bit only for the last read of the beacon collar, which
+       starts last.
+     - bist, with the new fault checks; the mutants check
+   * - B6
+     - The specification gives 5,120 cycles (42.7 us) for the test. With the start chain and the
+       registered crossings, and the present collar pipeline, ``bist_done`` rises 5,139 cycles
+       after ``bist_level`` rises when the beacon collar starts last, against 5,128 now. The bench polls
+       ``bist_done`` every 100 ns up to 1 ms, so a collar that runs its march twice passes.
+     - low
+     - The specification names the start order (k = 0 to 7 for sbufA0, sbufA1, sbufB0, sbufB1,
+       stateA, stateB, meas and beacon) and gives the exact number of core cycles from the
+       synchronized rise of ``bist_en`` to ``bist_done``.
+     - bist, with a check that counts core_clk edges from the rise of ``bist_en`` to the rise of
+       ``bist_done`` against the specified figure
+   * - B7
+     - The CI floorplan check of collar placement has no bound, so it cannot fail. A collar spread
+       along the 784 um pin row of a state macro with its clock gate at one end, or with its
+       capture registers beyond the 60 um that the specification sets for read capture, passes it.
+     - low
+     - Every cell of a collar, its clock gate and ``run_q`` included, found by the collar's
+       instance name, lies within 60 um of its macro's pin row and inside the macro's x extent. A
+       bad placement kept with the check's test cases makes it fail once.
+     - CI floorplan check, with its failing case
+
+The review also checked these cases and found no fault. At the start ``bist_active`` rises two
+cycles before the first collar's BIST enable, so functional accesses in flight complete. An abort
+in mid-march completes the BIST write sampled at E3 and releases every macro there, and each
+collar sees ``run_q`` low for at least one cycle after any fall of ``bist_level``, so it always
+clears before it restarts. The run flags, ``run_q`` and every collar register behind them have
+distinct data inputs, so that flat synthesis has no equal registers left to merge. The run flag,
+done and fail stay on core_clk and cross at most about 3.5 mm (Manhattan) in one period, which
+buffered wire covers in a few nanoseconds.
+The 256-word collars finish in about half the time and hold done. ``bist_fail`` settles four
+cycles before ``bist_done`` rises, and both pins fall at E1, well inside the bench's 500 ns. Every
+collar register resets asynchronously and every collar gate is closed when reset is released. The
+collar's late clock behind its own gate adds hold margin at the BIST inputs and read time at the
+capture registers. The eight sequencers of about 20 flops each leave the 47,402 logic cells far
+under the limit of 62,000, and the bist mode constraints need no change.

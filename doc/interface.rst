@@ -519,8 +519,9 @@ as below, or the order is free and either outcome is correct.
      - Overrun: the block is discarded, OVERRUN_COUNT increments, STATUS.OVERRUN is set, and the
        writer refills the same bank from address 0.
    * - BIST against functional access
-     - Host accesses to the memories are refused with ERROR. The functional units wait. Memory
-       contents are undefined after BIST.
+     - Host accesses to the memories are refused with ERROR, from the synchronized rise of
+       ``bist_en`` until four core cycles after its synchronized fall. The functional units wait.
+       Memory contents are undefined after BIST.
    * - access to a unit in reset
      - Refused. During TRACK_RESET host accesses to the memories are refused with ERROR and
        completed blocks are dropped. During FE_RESET ADC samples are dropped. During ``rst_n``

@@ -120,7 +120,7 @@ Units
        memories, posted record writes and refusals
    * - ``mbist``
      - core_clk
-     - March C- sequencer driving the BIST port of every SRAM
+     - BIST controller, and a collar at every SRAM with its own March C- sequencer and clock gate
    * - wrappers
      -
      - ``sram_512x16``, ``sram_256x64``, ``sram_512x32``, ``clock_gate`` (sg13g2_slgcp_1),
@@ -884,7 +884,11 @@ report, a review finding or a failing test. One such change followed: at commit 
 measurement unit computes the epoch target's borrow by a direct compare of the block offset with
 the sample count, beside the decrement, because the sign-off run on the first trial layout missed
 setup by 2.03 ns at the end of that 60-level path. The change is proven equivalent and leaves the
-area and the outline as they are.
+area and the outline as they are. A second change gave every BIST collar its own sequencer and
+clock gate, because in the second-pass sign-off one clock gate clocked all eight collars across the
+die (setup -3.93 ns at the state B collar) and flat synthesis had merged the collars' equal
+``expect_value`` registers into one. The BIST clocking review in the design review lists its
+findings and their tests.
 
 .. list-table::
    :header-rows: 1
@@ -1212,18 +1216,30 @@ by their test enables. The shift simulation runs every chain on the final netlis
 Memory BIST
 -----------
 
-A synchronized rising edge of ``bist_en`` starts March C- on all eight SRAMs in parallel through
-their BIST ports, each over its own depth, with all-zero and all-one data:
+A synchronized rising edge of ``bist_en`` starts March C- on all eight SRAMs through their BIST
+ports, each over its own depth, with all-zero and all-one data:
 
 ::
 
    up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0)
 
-The test takes ten operations per word, so 5,120 cycles (42.7 us at 120 MHz) for the 512-word
-macros. ``bist_done`` rises at the end and stays high until ``bist_en`` falls, and ``bist_fail``
-is high if any read mismatched. While ``bist_en`` is high the functional units see their memories
-as busy and wait, and the register port refuses memory accesses. BIST is therefore run with
-TRACK_RESET set. Memory contents are undefined after BIST.
+Each SRAM has a collar beside it, with its own sequencer, port registers, read check and clock gate
+(sg13g2_slgcp_1, opened by ``test_mode`` in shift). The controller in mbist sends each collar a run
+level and takes back its done and fail flags, each registered at both ends, so that only these
+three signals cross the die. The run levels start one core cycle apart in the order sbuf_a0,
+sbuf_a1, sbuf_b0, sbuf_b1, state_a, state_b, meas and beacon, and all fall on the cycle after the
+synchronized ``bist_en`` falls. Because every run register then has its own data input, flat
+synthesis cannot merge the collars' equal registers. A collar's clock gate is open while its run
+level is high and for one edge after it falls, on which every collar register clears.
+
+The test takes ten operations per word. The 512-word macros finish last, and ``bist_done`` rises
+5,139 core cycles after the synchronized ``bist_en`` rises (42.8 us at 120 MHz).
+``bist_done`` stays high until ``bist_en`` falls, and ``bist_fail`` is high if any read mismatched.
+Both fall on the cycle after the synchronized ``bist_en`` falls and stay low through a restart
+until the new run ends. While BIST runs, and until four core cycles after the synchronized
+``bist_en`` falls, the functional units see their memories as busy and wait, and the register port
+refuses memory accesses. BIST is therefore run with TRACK_RESET set. Memory contents are undefined
+after BIST.
 
 Spare cells
 -----------

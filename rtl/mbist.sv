@@ -64,7 +64,7 @@ module mbist (
     input  logic [31:0] beacon_read_data
 );
 
-    // bist_en level and its rising edge
+    // bist_en level
     logic bist_level;
 
     sync_2ff u_bist_en_sync (
@@ -74,125 +74,61 @@ module mbist (
         .q     (bist_level)
     );
 
+    // the memories stay busy until four cycles after bist_level falls, one cycle after the last
+    // collar has released its macro's bist select
+    logic [2:0] level_delay;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            level_delay <= '0;
             bist_active <= 1'b0;
         end else begin
-            bist_active <= bist_level;
+            level_delay <= {level_delay[1:0], bist_level};
+            bist_active <= bist_level | (|level_delay);
         end
     end
 
-    // the sequencer and collars run only while bist_en is high, plus one cycle to clear
-    logic start;
-    logic clear;
-    logic gated_clk;
+    // one run level per collar, each starting a cycle after the one before and all stopping together;
+    // each run register thereby has its own data input, so that flat synthesis cannot merge the collars
+    logic [7:0] run;
 
-    assign start = bist_level & ~bist_active;
-    assign clear = start | ~bist_level;
-
-    clock_gate u_clock_gate (
-        .clk         (clk),
-        .enable      (bist_level | bist_active),
-        .test_enable (test_mode),
-        .gated_clk   (gated_clk)
-    );
-
-    // march c-: up(w0) up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) up(r0)
-    localparam logic [2:0] LAST_ELEMENT = 3'd5;
-
-    logic       running;
-    logic [2:0] element;
-    logic [8:0] address;
-    logic       second_op;
-    logic [2:0] drain;
-    logic       down;
-    logic       two_ops;
-    logic       last_address;
-    logic       element_end;
-    logic       op_valid;
-    logic       op_write;
-    logic       op_value;
-
-    assign down = (element == 3'd3) || (element == 3'd4);
-    assign two_ops = (element != 3'd0) && (element != LAST_ELEMENT);
-    assign last_address = down ? (address == 9'd0) : (address == 9'd511);
-    assign element_end = last_address && (second_op || !two_ops);
-
-    assign op_valid = running;
-    assign op_write = (element == 3'd0) || second_op;
-
-    // read value of the element, or the value written by its second operation
-    always_comb begin
-        case (element)
-            3'd1:    op_value = second_op;
-            3'd2:    op_value = !second_op;
-            3'd3:    op_value = second_op;
-            3'd4:    op_value = !second_op;
-            default: op_value = 1'b0;
-        endcase
-    end
-
-    always_ff @(posedge gated_clk or negedge rst_n) begin
+    always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            running <= 1'b0;
-            element <= '0;
-            address <= '0;
-            second_op <= 1'b0;
-            drain <= '0;
-            bist_done <= 1'b0;
-        end else if (clear) begin
-            running <= start;
-            element <= '0;
-            address <= '0;
-            second_op <= 1'b0;
-            drain <= '0;
-            bist_done <= 1'b0;
-        end else if (running) begin
-            if (two_ops && !second_op) begin
-                second_op <= 1'b1;
-            end else begin
-                second_op <= 1'b0;
-                if (element_end) begin
-                    if (element == LAST_ELEMENT) begin
-                        running <= 1'b0;
-                    end else begin
-                        element <= element + 3'd1;
-                        if ((element == 3'd2) || (element == 3'd3)) begin
-                            address <= 9'd511;
-                        end else begin
-                            address <= 9'd0;
-                        end
-                    end
-                end else if (down) begin
-                    address <= address - 9'd1;
-                end else begin
-                    address <= address + 9'd1;
-                end
-            end
-        end else if (!bist_done) begin
-            // results settle five cycles after the last read
-            drain <= drain + 3'd1;
-            if (drain == 3'd6) begin
-                bist_done <= 1'b1;
-            end
+            run <= '0;
+        end else begin
+            run <= {8{bist_level}} & ({run[6:0], 1'b1} | run);
         end
     end
 
-    // collars
+    // collar results, registered at this end
+    logic [7:0] collar_done;
     logic [7:0] collar_fail;
+    logic [7:0] done_sync;
+    logic [7:0] fail_sync;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            done_sync <= '0;
+            fail_sync <= '0;
+            bist_done <= 1'b0;
+            bist_fail <= 1'b0;
+        end else begin
+            done_sync <= collar_done;
+            fail_sync <= collar_fail;
+            bist_done <= bist_level & run[7] & (&done_sync);
+            bist_fail <= bist_level & run[7] & (|fail_sync);
+        end
+    end
 
     mbist_collar #(
         .ADDRESS_BITS (9),
         .DATA_BITS    (16)
     ) u_collar_sbuf_a0 (
-        .clk             (gated_clk),
+        .clk             (clk),
         .rst_n           (rst_n),
-        .active          (bist_level),
-        .clear           (clear),
-        .op_valid        (op_valid),
-        .op_write        (op_write),
-        .op_address      (address),
-        .op_value        (op_value),
+        .test_mode       (test_mode),
+        .run             (run[0]),
+        .done            (collar_done[0]),
         .fail            (collar_fail[0]),
         .bist_enable     (sbuf_a0_enable),
         .bist_select     (sbuf_a0_select),
@@ -206,14 +142,11 @@ module mbist (
         .ADDRESS_BITS (9),
         .DATA_BITS    (16)
     ) u_collar_sbuf_a1 (
-        .clk             (gated_clk),
+        .clk             (clk),
         .rst_n           (rst_n),
-        .active          (bist_level),
-        .clear           (clear),
-        .op_valid        (op_valid),
-        .op_write        (op_write),
-        .op_address      (address),
-        .op_value        (op_value),
+        .test_mode       (test_mode),
+        .run             (run[1]),
+        .done            (collar_done[1]),
         .fail            (collar_fail[1]),
         .bist_enable     (sbuf_a1_enable),
         .bist_select     (sbuf_a1_select),
@@ -227,14 +160,11 @@ module mbist (
         .ADDRESS_BITS (9),
         .DATA_BITS    (16)
     ) u_collar_sbuf_b0 (
-        .clk             (gated_clk),
+        .clk             (clk),
         .rst_n           (rst_n),
-        .active          (bist_level),
-        .clear           (clear),
-        .op_valid        (op_valid),
-        .op_write        (op_write),
-        .op_address      (address),
-        .op_value        (op_value),
+        .test_mode       (test_mode),
+        .run             (run[2]),
+        .done            (collar_done[2]),
         .fail            (collar_fail[2]),
         .bist_enable     (sbuf_b0_enable),
         .bist_select     (sbuf_b0_select),
@@ -248,14 +178,11 @@ module mbist (
         .ADDRESS_BITS (9),
         .DATA_BITS    (16)
     ) u_collar_sbuf_b1 (
-        .clk             (gated_clk),
+        .clk             (clk),
         .rst_n           (rst_n),
-        .active          (bist_level),
-        .clear           (clear),
-        .op_valid        (op_valid),
-        .op_write        (op_write),
-        .op_address      (address),
-        .op_value        (op_value),
+        .test_mode       (test_mode),
+        .run             (run[3]),
+        .done            (collar_done[3]),
         .fail            (collar_fail[3]),
         .bist_enable     (sbuf_b1_enable),
         .bist_select     (sbuf_b1_select),
@@ -269,14 +196,11 @@ module mbist (
         .ADDRESS_BITS (8),
         .DATA_BITS    (64)
     ) u_collar_state_a (
-        .clk             (gated_clk),
+        .clk             (clk),
         .rst_n           (rst_n),
-        .active          (bist_level),
-        .clear           (clear),
-        .op_valid        (op_valid),
-        .op_write        (op_write),
-        .op_address      (address),
-        .op_value        (op_value),
+        .test_mode       (test_mode),
+        .run             (run[4]),
+        .done            (collar_done[4]),
         .fail            (collar_fail[4]),
         .bist_enable     (state_a_enable),
         .bist_select     (state_a_select),
@@ -290,14 +214,11 @@ module mbist (
         .ADDRESS_BITS (8),
         .DATA_BITS    (64)
     ) u_collar_state_b (
-        .clk             (gated_clk),
+        .clk             (clk),
         .rst_n           (rst_n),
-        .active          (bist_level),
-        .clear           (clear),
-        .op_valid        (op_valid),
-        .op_write        (op_write),
-        .op_address      (address),
-        .op_value        (op_value),
+        .test_mode       (test_mode),
+        .run             (run[5]),
+        .done            (collar_done[5]),
         .fail            (collar_fail[5]),
         .bist_enable     (state_b_enable),
         .bist_select     (state_b_select),
@@ -311,14 +232,11 @@ module mbist (
         .ADDRESS_BITS (8),
         .DATA_BITS    (64)
     ) u_collar_meas (
-        .clk             (gated_clk),
+        .clk             (clk),
         .rst_n           (rst_n),
-        .active          (bist_level),
-        .clear           (clear),
-        .op_valid        (op_valid),
-        .op_write        (op_write),
-        .op_address      (address),
-        .op_value        (op_value),
+        .test_mode       (test_mode),
+        .run             (run[6]),
+        .done            (collar_done[6]),
         .fail            (collar_fail[6]),
         .bist_enable     (meas_enable),
         .bist_select     (meas_select),
@@ -332,14 +250,11 @@ module mbist (
         .ADDRESS_BITS (9),
         .DATA_BITS    (32)
     ) u_collar_beacon (
-        .clk             (gated_clk),
+        .clk             (clk),
         .rst_n           (rst_n),
-        .active          (bist_level),
-        .clear           (clear),
-        .op_valid        (op_valid),
-        .op_write        (op_write),
-        .op_address      (address),
-        .op_value        (op_value),
+        .test_mode       (test_mode),
+        .run             (run[7]),
+        .done            (collar_done[7]),
         .fail            (collar_fail[7]),
         .bist_enable     (beacon_enable),
         .bist_select     (beacon_select),
@@ -348,15 +263,5 @@ module mbist (
         .bist_write_data (beacon_write_data),
         .bist_read_data  (beacon_read_data)
     );
-
-    always_ff @(posedge gated_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            bist_fail <= 1'b0;
-        end else if (clear) begin
-            bist_fail <= 1'b0;
-        end else begin
-            bist_fail <= |collar_fail;
-        end
-    end
 
 endmodule
