@@ -130,3 +130,9 @@ max = 32
 [[goal]]
 figure = "bench_max_block_cycles"
 max = 4864
+
+# outline at RTL freeze: 52 % starting utilization over the core less the keep-out gives a
+# 1,753.92 um core in a 2,479.68 um die
+[[goal]]
+figure = "die_area_um2"
+max = 6148813

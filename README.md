@@ -55,7 +55,7 @@ review finding or a failing test.
 | commit | change | reason |
 |---|---|---|
 | 12fa486 | measurement unit: the epoch target's borrow is a direct compare and the decrement runs beside it (proven equivalent) | setup -2.03 ns at `target_block` in the sign-off run on the first trial layout, a 60-level path |
-| this change | memory BIST: every collar has its own March C- sequencer and clock gate beside its SRAM, started by its own run level; only run, done and fail cross the die, registered at both ends | second-pass sign-off: setup -3.93 ns at the state B collar behind one clock gate whose tree spanned the die, and flat synthesis had merged the collars' equal `expect_value` registers into one; findings B1 to B7 of the BIST clocking review |
+| e676bf0 | memory BIST: every collar has its own March C- sequencer and clock gate beside its SRAM, started by its own run level; only run, done and fail cross the die, registered at both ends | second-pass sign-off: setup -3.93 ns at the state B collar behind one clock gate whose tree spanned the die, and flat synthesis had merged the collars' equal `expect_value` registers into one; findings B1 to B7 of the BIST clocking review |
 
 ## Open items
 
