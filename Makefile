@@ -82,17 +82,25 @@ $(FLOW)/reports/place_timing.rpt: $(STAMPS)/place_report | $(FLOW)/3_3_detail_pl
 
 place: place_report
 
-# floorplan and scan targets on the placed database, after a settings file with a rotated sram has been
-# seen to fail them; CI holds the stitched global placement to them, a full run the detailed placement
+# floorplan and scan targets and the committed pad list on the placed database, after a settings file
+# with a rotated sram, a pad list with two rows swapped and settings with two collars swapped have been
+# seen to fail them; CI holds the
+# stitched global placement to them, a full run the detailed placement
 CHECK = REPORT=$(FLOW)/reports/global_place_timing.rpt $(OPENROAD) tests/check_floorplan.tcl
+PAD_LIST = flow/handoff/pad_list.csv
+CHECK_INPUTS = tests/check_floorplan.tcl flow/handoff/pad_sites.tcl $(PAD_LIST) tests/cases/swapped_collars.tcl
 
-flow_ci: $(FLOW)/3_2_scan_stitch.odb tests/check_floorplan.tcl
-	! DATABASE=$(FLOW)/3_2_scan_stitch.odb SETTINGS=tests/cases/rotated_sram.tcl $(CHECK)
-	DATABASE=$(FLOW)/3_2_scan_stitch.odb SETTINGS=flow/settings.tcl $(CHECK)
+flow_ci: $(FLOW)/3_2_scan_stitch.odb $(CHECK_INPUTS)
+	! DATABASE=$(FLOW)/3_2_scan_stitch.odb SETTINGS=tests/cases/rotated_sram.tcl PAD_LIST=$(PAD_LIST) $(CHECK)
+	! DATABASE=$(FLOW)/3_2_scan_stitch.odb SETTINGS=flow/settings.tcl PAD_LIST=tests/cases/pad_list_swapped.csv $(CHECK)
+	! DATABASE=$(FLOW)/3_2_scan_stitch.odb SETTINGS=tests/cases/swapped_collars.tcl PAD_LIST=$(PAD_LIST) $(CHECK)
+	DATABASE=$(FLOW)/3_2_scan_stitch.odb SETTINGS=flow/settings.tcl PAD_LIST=$(PAD_LIST) $(CHECK)
 
-check_floorplan: $(FLOW)/3_3_detail_place.odb tests/check_floorplan.tcl
-	! DATABASE=$(FLOW)/3_3_detail_place.odb SETTINGS=tests/cases/rotated_sram.tcl $(CHECK)
-	DATABASE=$(FLOW)/3_3_detail_place.odb SETTINGS=flow/settings.tcl $(CHECK)
+check_floorplan: $(FLOW)/3_3_detail_place.odb $(CHECK_INPUTS)
+	! DATABASE=$(FLOW)/3_3_detail_place.odb SETTINGS=tests/cases/rotated_sram.tcl PAD_LIST=$(PAD_LIST) $(CHECK)
+	! DATABASE=$(FLOW)/3_3_detail_place.odb SETTINGS=flow/settings.tcl PAD_LIST=tests/cases/pad_list_swapped.csv $(CHECK)
+	! DATABASE=$(FLOW)/3_3_detail_place.odb SETTINGS=tests/cases/swapped_collars.tcl PAD_LIST=$(PAD_LIST) $(CHECK)
+	DATABASE=$(FLOW)/3_3_detail_place.odb SETTINGS=flow/settings.tcl PAD_LIST=$(PAD_LIST) $(CHECK)
 
 clean_flow:
 	rm -rf $(FLOW)
@@ -120,14 +128,15 @@ early_check: $(FLOW)/3_2_scan_stitch.odb
 own_check_cases:
 	tests/cases/checks/run_cases.sh
 
-# full sign-off on the final layout, then the project's own checks on the same results; both run
-# even when the first fails, and the target fails if either does
+# full sign-off on the final layout, then the project's own checks on the same results and the
+# netlist tests; each runs even when another fails, and the target fails if any does
 SIGNOFF_OUT = build/signoff
-.PHONY: signoff signoff_run own_checks
+.PHONY: signoff signoff_run own_checks netlist_tests netlist_bist netlist_scan
 signoff: gds
 	status=0; \
 	$(MAKE) signoff_run || status=1; \
 	$(MAKE) own_checks || status=1; \
+	$(MAKE) netlist_tests || status=1; \
 	exit $$status
 
 signoff_run:
@@ -135,13 +144,36 @@ signoff_run:
 
 own_checks:
 	status=0; \
-	$(PYTHON) scripts/checks/scan_shift.py --netlist $(FLOW)/6_final.v --chains $(FLOW)/scan_chains.txt || status=1; \
 	$(PYTHON) scripts/checks/reset_xcheck.py --netlist $(FLOW)/6_final.v || status=1; \
 	$(PYTHON) scripts/checks/current_density.py --ir $(SIGNOFF_OUT)/ir --odb $(FLOW)/6_final.odb || status=1; \
 	scripts/checks/odb_check decap_share $(FLOW)/6_final.odb || status=1; \
 	scripts/checks/odb_check spare_cells $(FLOW)/6_final.odb || status=1; \
+	scripts/checks/odb_check signal_layers $(FLOW)/6_final.odb || status=1; \
 	scripts/checks/odb_check utilization $(FLOW)/3_1_global_place.odb || status=1; \
 	exit $$status
+
+# memory bist and scan shift on the final netlist from the pins. The bist runs once fault-free and
+# once with a stuck bit in each sram, which must raise bist_fail
+NETLIST_TESTS = build/netlist_tests
+BIST_FAULTS = u_state_port_a.u_sram:255:63:1 u_state_port_b.u_sram:93:37:0 \
+	u_measurement.u_sram:200:0:1 u_scheduler.u_sram:511:31:0 u_sbuf_a0.u_macro:0:15:1 \
+	u_sbuf_a1.u_macro:300:7:0 u_sbuf_b0.u_macro:511:0:1 u_sbuf_b1.u_macro:128:9:0
+
+netlist_tests:
+	status=0; \
+	$(MAKE) netlist_bist || status=1; \
+	$(MAKE) netlist_scan || status=1; \
+	exit $$status
+
+netlist_bist:
+	mkdir -p $(NETLIST_TESTS)
+	$(PYTHON) scripts/checks/netlist_bist.py --netlist $(FLOW)/6_final.v --work $(NETLIST_TESTS)/bist \
+	  $(addprefix --fault ,$(BIST_FAULTS)) 2>&1 | tee $(NETLIST_TESTS)/bist.log
+
+netlist_scan:
+	mkdir -p $(NETLIST_TESTS)
+	$(PYTHON) scripts/checks/scan_shift.py --netlist $(FLOW)/6_final.v --chains $(FLOW)/scan_chains.txt \
+	  --count 6 --work $(NETLIST_TESTS)/scan_shift 2>&1 | tee $(NETLIST_TESTS)/scan_shift.log
 
 # the long checks run side by side: sign-off on four cores, the flow on eight
 ci:

@@ -107,6 +107,15 @@ slack in that clock's group; "overall" includes the ``spi_cs_n`` crossing (revie
      - 0 router violations; LVS and routing pass (but the ports' top layer); DRC: density in the keep-out window and 15 off-grid nofill corners; SIGNOFF FAIL
      - 3.08
      - second-full-pass
+   * - second-pass final netlist, memory BIST and scan shift from the pins
+     - zero-delay simulation of the final netlist: BIST passes in 5,129 cycles, 8 of 8 stuck bits raise bist_fail; six chains shift their length
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 3.08
+     - final-netlist-tests
 
 Other records: trial synthesis and the lane count (trial-synthesis), and the bench, mutants and
 coverage on the RTL (function-checks).

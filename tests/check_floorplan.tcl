@@ -4,6 +4,7 @@ set utilization_tolerance 2.0
 set target_chains 6
 set chain_balance 0.05
 set keepout_fraction 0.2
+set collar_reach 60.0
 set sram_targets {
   u_core.u_state_port_a.u_sram.u_macro      R0 west  north
   u_core.u_state_port_b.u_sram.u_macro      MX west  1385.94
@@ -31,7 +32,7 @@ proc verdict {name ok {detail ""}} {
 }
 
 # inputs
-foreach variable {DATABASE SETTINGS REPORT} {
+foreach variable {DATABASE SETTINGS REPORT PAD_LIST} {
   if {![info exists ::env($variable)] || ![file exists $::env($variable)]} {
     puts "FAIL input $variable is missing"
     exit 1
@@ -39,7 +40,7 @@ foreach variable {DATABASE SETTINGS REPORT} {
 }
 source $::env(SETTINGS)
 foreach setting {core_side sram_places pad_order(west) pad_order(south) pad_order(east) pad_order(north)
-    min_routing_layer max_routing_layer scan_chains synchronizer_first_stage} {
+    min_routing_layer max_routing_layer scan_chains synchronizer_first_stage collar_srams} {
   if {![info exists $setting]} {
     puts "FAIL settings: $setting is missing"
     exit 1
@@ -160,6 +161,29 @@ foreach {side targets} $side_targets {
   verdict "$side pads apart, fillers between" [expr {$abutting == 0}]
 }
 
+# pad list of the package drawing: the committed rows in order against the placed pads, the bond
+# pads included, since they are placed with the pads
+source flow/handoff/pad_sites.tcl
+set listed {}
+set channel [open $::env(PAD_LIST)]
+while {[gets $channel line] >= 0} {
+  if {![string match #* $line]} {
+    lappend listed $line
+  }
+}
+close $channel
+verdict "pad list columns" [expr {[lindex $listed 0] eq [join $pad_columns ,]}] [lindex $listed 0]
+set listed [lrange $listed 1 end]
+set placed [pad_sites $block]
+set differing {}
+foreach want $listed have $placed {
+  if {$want ne $have} {
+    lappend differing "listed '$want', placed '$have'"
+  }
+}
+verdict "pad list $::env(PAD_LIST): [llength $listed] rows, [llength $placed] placed sites" \
+  [expr {[llength $differing] == 0}] [join [lrange $differing 0 2] "; "]
+
 # keep-out: a hard placement blockage, Metal1 to Metal5 obstructions, no cells and no metal
 set keepout_x [expr {round(($core_high_x - $keepout_fraction * ($core_high_x - $core_low_x)) * $dbu)}]
 set keepout_y [expr {round(($core_high_y - $keepout_fraction * ($core_high_y - $core_low_y)) * $dbu)}]
@@ -219,6 +243,42 @@ foreach net [$block getNets] {
   }
 }
 verdict "keep-out free of Metal1 to Metal5 supply shapes" [expr {$shapes == 0}] "$shapes shapes"
+
+# bist collars: every cell that keeps its collar's name, the clock gate and run register included,
+# on its sram's pin side within collar_reach of the pin row and inside the sram's x extent
+foreach {collar sram} $collar_srams {
+  set macro [$block findInst $sram]
+  if {$macro eq "NULL"} {
+    verdict "$collar beside $sram" 0 "no such sram"
+    continue
+  }
+  set box [$macro getBBox]
+  if {[$macro getOrient] eq "MX"} {
+    set pin_row [$box yMax]
+    set side 1
+  } else {
+    set pin_row [$box yMin]
+    set side -1
+  }
+  set cells 0
+  set farthest 0.0
+  set outside {}
+  foreach inst [$block getInsts] {
+    if {![string match "u_core.u_mbist.$collar.*" [$inst getName]]} {
+      continue
+    }
+    incr cells
+    set cell [$inst getBBox]
+    set distance [expr {$side > 0 ? [$cell yMax] - $pin_row : $pin_row - [$cell yMin]}]
+    set farthest [expr {max($farthest, $distance / $dbu)}]
+    if {$distance < 0 || $distance > $collar_reach * $dbu || [$cell xMin] < [$box xMin] || [$cell xMax] > [$box xMax]} {
+      lappend outside [$inst getName]
+    }
+  }
+  verdict "$collar: $cells cells within $collar_reach um of the pin row of $sram" \
+    [expr {$cells > 0 && [llength $outside] == 0}] [format "farthest %.1f um%s" $farthest \
+    [expr {[llength $outside] ? ", [llength $outside] outside, first [lindex $outside 0]" : ""}]]
+}
 
 # routing layers
 verdict "signal routing on $min_routing_layer to $max_routing_layer" \

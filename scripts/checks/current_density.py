@@ -12,8 +12,9 @@ from collections import defaultdict
 CHECK = "current_density"
 HEADER = ["Node0 Layer", "Node0 X location", "Node0 Y location",
           "Node1 Layer", "Node1 X location", "Node1 Y location", "Current"]
-BIN_UM = 50.0
+BIN_UM = 10.0
 SLACK_UM = 0.005
+LISTED = 20
 
 
 def fail(message):
@@ -62,17 +63,88 @@ def bins(x0, y0, x1, y1):
             yield i, j
 
 
-def inside(box, x, y):
-    return (box[0] - SLACK_UM <= x <= box[2] + SLACK_UM
-            and box[1] - SLACK_UM <= y <= box[3] + SLACK_UM)
+def clip(box, x0, y0, x1, y1):
+    low, high = 0.0, 1.0
+    for step, room in ((x0 - x1, x0 - box[0] + SLACK_UM), (x1 - x0, box[2] + SLACK_UM - x0),
+                       (y0 - y1, y0 - box[1] + SLACK_UM), (y1 - y0, box[3] + SLACK_UM - y0)):
+        if step == 0.0:
+            if room < 0.0:
+                return None
+        elif step < 0.0:
+            low = max(low, room / step)
+        else:
+            high = min(high, room / step)
+    return (low, high) if low <= high else None
+
+
+# The solver links nodes across its merged shapes, so the line between two nodes must lie on the
+# net's shapes of that layer. Each point counts its widest shape, and the link gets its narrowest
+# point, or 0 where the line leaves the shapes.
+def link_width(wires, net, layer, x0, y0, x1, y1):
+    horizontal = abs(y1 - y0) <= SLACK_UM and abs(x1 - x0) > SLACK_UM
+    vertical = abs(x1 - x0) <= SLACK_UM and abs(y1 - y0) > SLACK_UM
+    spans = []
+    seen = set()
+    for cell in bins(min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)):
+        for box in wires.get((net, layer, cell), ()):
+            if box in seen:
+                continue
+            seen.add(box)
+            span = clip(box, x0, y0, x1, y1)
+            if span is None:
+                continue
+            if horizontal:
+                width = box[3] - box[1]
+            elif vertical:
+                width = box[2] - box[0]
+            else:
+                # a diagonal link has no clear direction across the shape, so it gets the shape's
+                # smaller side
+                width = min(box[2] - box[0], box[3] - box[1])
+            spans.append(span + (width,))
+    if not spans:
+        return 0.0
+    edges = sorted({0.0, 1.0}.union(t for low, high, _ in spans for t in (low, high) if 0.0 < t < 1.0))
+    narrowest = math.inf
+    for start, end in zip(edges, edges[1:]):
+        middle = (start + end) / 2
+        widest = max((width for low, high, width in spans if low <= middle <= high), default=0.0)
+        narrowest = min(narrowest, widest)
+        if narrowest <= 0.0:
+            return 0.0
+    return narrowest
 
 
 def distance(box, x, y):
     return math.hypot(max(box[0] - x, 0.0, x - box[2]), max(box[1] - y, 0.0, y - box[3]))
 
 
+# Abutting boxes of one width, such as the pins of the pad ring's cells, are one strap. Each run
+# is added as a box of its own, so that a link across the joints gets the strap's width.
+def runs(boxes):
+    joined = []
+    for axis in (0, 1):
+        rows = defaultdict(list)
+        for box in boxes:
+            rows[(box[1 - axis], box[3 - axis])].append(box)
+        for row in rows.values():
+            row.sort(key=lambda box: box[axis])
+            start, end, count = row[0][axis], row[0][axis + 2], 1
+            for box in row[1:] + [None]:
+                if box is not None and box[axis] <= end + SLACK_UM:
+                    end = max(end, box[axis + 2])
+                    count += 1
+                    continue
+                if count > 1:
+                    low, high = row[0][1 - axis], row[0][3 - axis]
+                    joined.append((start, low, end, high) if axis == 0 else (low, start, high, end))
+                if box is not None:
+                    start, end, count = box[axis], box[axis + 2], 1
+    return joined
+
+
 def read_shapes(path):
-    wires = defaultdict(list)
+    boxes = defaultdict(set)
     vias = defaultdict(list)
     with open(path) as shapes:
         for number, line in enumerate(shapes, 1):
@@ -81,17 +153,21 @@ def read_shapes(path):
                 net, kind, layer = fields[:3]
                 box = tuple(float(value) for value in fields[3:7])
                 if kind == "wire" and len(fields) == 7:
-                    index = wires
-                    entry = box
-                elif kind == "via" and len(fields) == 8:
-                    index = vias
-                    entry = box + (int(fields[7]),)
-                else:
+                    boxes[(net, layer)].add(box)
+                    continue
+                if kind != "via" or len(fields) != 8:
                     raise ValueError
+                entry = box + (int(fields[7]),)
             except ValueError:
                 fail(f"{path}:{number}: cannot parse '{line.strip()}'")
             for cell in bins(box[0] - SLACK_UM, box[1] - SLACK_UM, box[2] + SLACK_UM, box[3] + SLACK_UM):
-                index[(net, layer, cell)].append(entry)
+                vias[(net, layer, cell)].append(entry)
+
+    wires = defaultdict(list)
+    for (net, layer), layer_boxes in boxes.items():
+        for box in layer_boxes.union(runs(layer_boxes)):
+            for cell in bins(box[0] - SLACK_UM, box[1] - SLACK_UM, box[2] + SLACK_UM, box[3] + SLACK_UM):
+                wires[(net, layer, cell)].append(box)
     return wires, vias
 
 
@@ -114,7 +190,8 @@ def main():
     parser = argparse.ArgumentParser(description="supply current density against the LEF's DC limits")
     parser.add_argument("--ir", default="build/signoff/ir", help="folder with NET.current.csv files")
     parser.add_argument("--odb", default="build/flow/6_final.odb")
-    parser.add_argument("--lef", default=os.path.expandvars("$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef"))
+    parser.add_argument("--lef", default=os.path.expandvars(
+        "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef"))
     parser.add_argument("--scale", type=float, default=1.25, help="load over the workload's")
     parser.add_argument("--bar", type=float, default=70.0, help="percent of the DC limit")
     parser.add_argument("--work", default="build/checks/current_density")
@@ -135,7 +212,8 @@ def main():
 
     worst = (-1.0, "")
     segments = 0
-    unmatched = []
+    judged = 0
+    unplaced = []
     nets = []
     for path in files:
         net = os.path.basename(path)[:-len(".current.csv")]
@@ -147,6 +225,7 @@ def main():
             if header != HEADER:
                 fail(f"{path}: header is not the solver's ({','.join(HEADER)})")
             wire_worst = (-1.0, "")
+            wire_rows = 0
             for number, row in enumerate(reader, 2):
                 try:
                     layer0, layer1 = row[0].strip(), row[3].strip()
@@ -165,32 +244,28 @@ def main():
                     # the solver may tie a via to the nearest node on either side of it
                     reach = 2.0 * math.hypot(x1 - x0, y1 - y0) + SLACK_UM
                     candidates = set()
-                    for x, y in ((x0, y0), (x1, y1), ((x0 + x1) / 2, (y0 + y1) / 2)):
-                        candidates.update(vias.get((net, cut, next(bins(x, y, x, y))), []))
+                    for cell in bins(min(x0, x1) - reach, min(y0, y1) - reach,
+                                     max(x0, x1) + reach, max(y0, y1) + reach):
+                        candidates.update(vias.get((net, cut, cell), ()))
                     found = min(candidates, default=None,
                                 key=lambda via: distance(via, x0, y0) + distance(via, x1, y1))
                     if not found or distance(found, x0, y0) + distance(found, x1, y1) > reach:
-                        unmatched.append(f"{path}:{number}")
+                        unplaced.append(f"{path}:{number}: {layer0} ({x0:.4f}, {y0:.4f}) to {layer1} "
+                                        f"({x1:.4f}, {y1:.4f}), {current_ma:.3f} mA, on no {net} via of {cut}")
                         continue
+                    judged += 1
                     via_current[(cut,) + found] += current_ma
                     continue
 
-                # a segment is as wide as the widest shape that holds both of its ends
-                widths = []
-                for x, y in ((x0, y0), (x1, y1)):
-                    held = [box for box in wires.get((net, layer0, next(bins(x, y, x, y))), []) if inside(box, x, y)]
-                    if abs(y1 - y0) <= SLACK_UM and abs(x1 - x0) > SLACK_UM:
-                        widths.append(max((box[3] - box[1] for box in held), default=0.0))
-                    elif abs(x1 - x0) <= SLACK_UM and abs(y1 - y0) > SLACK_UM:
-                        widths.append(max((box[2] - box[0] for box in held), default=0.0))
-                    else:
-                        widths.append(max((min(box[2] - box[0], box[3] - box[1]) for box in held), default=0.0))
-                width = min(widths)
+                wire_rows += 1
+                width = link_width(wires, net, layer0, x0, y0, x1, y1)
                 if width <= 0.0:
-                    unmatched.append(f"{path}:{number}")
+                    unplaced.append(f"{path}:{number}: {layer0} ({x0:.4f}, {y0:.4f}) to ({x1:.4f}, {y1:.4f}), "
+                                    f"{current_ma:.3f} mA, not on the {net} shapes of {layer0}")
                     continue
                 if limits.get(layer0) is None:
                     fail(f"{path}:{number}: {layer0} has no DC limit in {args.lef}")
+                judged += 1
                 share = 100.0 * current_ma / (limits[layer0] * width)
                 if share > wire_worst[0]:
                     wire_worst = (share, f"{net} {layer0} ({x0:.2f}, {y0:.2f}) to ({x1:.2f}, {y1:.2f}), "
@@ -205,17 +280,26 @@ def main():
             if share > via_worst[0]:
                 via_worst = (share, f"{net} {cut} at ({(box[0] + box[2]) / 2:.2f}, {(box[1] + box[3]) / 2:.2f}), "
                                     f"{current_ma:.3f} mA through {cuts} cuts")
-        if wire_worst[0] < 0:
+        if not wire_rows:
             fail(f"{path} has no wire segments")
         for share, place in (wire_worst, via_worst):
             if share >= 0:
                 print(f"{CHECK}: {place} = {share:.1f}% of the DC limit")
         worst = max(worst, wire_worst, via_worst)
 
-    if unmatched:
-        fail(f"{len(unmatched)} segments lie on no supply shape of {args.odb}, first {unmatched[0]}")
-    figure = (f"worst {worst[1]} at {args.scale:g} times the workload = {worst[0]:.1f}% of the DC limit "
-              f"(bar {args.bar:g}%), {segments} segments of {', '.join(nets)}")
+    unplaced_path = os.path.join(args.work, "unplaced.txt")
+    with open(unplaced_path, "w") as listing:
+        listing.writelines(line + "\n" for line in unplaced)
+    for line in unplaced[:LISTED]:
+        print(f"{CHECK}: unplaced {line}")
+    if len(unplaced) > LISTED:
+        print(f"{CHECK}: {len(unplaced) - LISTED} more unplaced segments in {unplaced_path}")
+
+    figure = (f"{segments} segments of {', '.join(nets)}, {judged} judged, {len(unplaced)} unplaced; "
+              f"worst {worst[1]} at {args.scale:g} times the workload = {worst[0]:.1f}% of the DC limit "
+              f"(bar {args.bar:g}%)")
+    if unplaced:
+        fail(f"{figure}; {len(unplaced)} segments lie on no supply shape of {args.odb}")
     if worst[0] > args.bar:
         fail(figure)
     print(f"PASS {CHECK}: {figure}")

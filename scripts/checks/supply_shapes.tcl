@@ -43,9 +43,9 @@ if {[catch {
       }
     }
 
-    # supply pins of macros and pads, which the solver also carries current on
+    # supply pins of every placed cell, which the solver merges with the grid and carries current on
     foreach iterm [$net getITerms] {
-      if {[[[$iterm getInst] getMaster] isCore]} {
+      if {![[$iterm getInst] isPlaced]} {
         continue
       }
       foreach geometry [$iterm getGeometries] {
@@ -53,6 +53,20 @@ if {[catch {
         puts $channel [format "%s wire %s %.4f %.4f %.4f %.4f" $name [$layer getName] \
           [expr {double([$rect xMin]) / $dbu}] [expr {double([$rect yMin]) / $dbu}] \
           [expr {double([$rect xMax]) / $dbu}] [expr {double([$rect yMax]) / $dbu}]]
+      }
+    }
+
+    # ports
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getType] ne "ROUTING"} {
+            continue
+          }
+          puts $channel [format "%s wire %s %.4f %.4f %.4f %.4f" $name [[$box getTechLayer] getName] \
+            [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+            [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+        }
       }
     }
   }

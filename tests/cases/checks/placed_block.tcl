@@ -2,6 +2,7 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $platform/lef/sg13g2_io.lef
+read_lef $platform/lef/bondpad_70x70.lef
 read_lef $platform/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
 
 file mkdir build/checks/cases
@@ -129,4 +130,62 @@ proc add_clusters {block {skip {}} {open_pin {}} {tied_clock 0}} {
       add_cluster $block $cluster $x $y [expr {$cluster == 6 ? $open_pin : ""}] [expr {$cluster == 6 && $tied_clock}]
     }
   }
+}
+
+# a routed wire from a layer and a list of points {x y} in um and via names
+proc add_route {net layer args} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    set wire [odb::dbWire_create $net]
+  }
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  $encoder newPath [[ord::get_db_tech] findLayer $layer] ROUTED
+  foreach step $args {
+    if {[llength $step] == 2} {
+      $encoder addPoint [expr {round([lindex $step 0] * 1000)}] [expr {round([lindex $step 1] * 1000)}]
+    } else {
+      $encoder addTechVia [[ord::get_db_tech] findVia $step]
+    }
+  }
+  $encoder end
+}
+
+proc add_port {net name layer x_um y_um side_um} {
+  set bterm [odb::dbBTerm_create $net $name]
+  set bpin [odb::dbBPin_create $bterm]
+  set x [expr {round($x_um * 1000)}]
+  set y [expr {round($y_um * 1000)}]
+  set side [expr {round($side_um * 1000)}]
+  odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] $x $y [expr {$x + $side}] [expr {$y + $side}]
+  $bpin setPlacementStatus FIRM
+}
+
+# an input pad cell with its bond pad, whose TopMetal2 carries the port
+proc add_bond_pad {block name x_um y_um} {
+  set net [odb::dbNet_create $block $name]
+  foreach {inst_name master_name} [list pad_$name sg13g2_IOPadIn bond_$name bondpad_70x70] {
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $inst_name]
+    $inst setLocation [expr {round($x_um * 1000)}] [expr {round($y_um * 1000)}]
+    $inst setPlacementStatus FIRM
+    connect $inst pad $net
+  }
+  add_port $net $name TopMetal2 $x_um $y_um 70
+  return $net
+}
+
+# a supply strap on TopMetal1 and TopMetal2 with a TopVia2 between them
+proc add_top_strap {block name type x_um y_um length_um} {
+  set net [odb::dbNet_create $block $name]
+  $net setSpecial
+  $net setSigType $type
+  set swire [odb::dbSWire_create $net ROUTED]
+  set tech [ord::get_db_tech]
+  set x [expr {round($x_um * 1000)}]
+  set y [expr {round($y_um * 1000)}]
+  set length [expr {round($length_um * 1000)}]
+  odb::dbSBox_create $swire [$tech findLayer TopMetal1] $x $y [expr {$x + $length}] [expr {$y + 10000}] STRIPE
+  odb::dbSBox_create $swire [$tech findLayer TopMetal2] $x $y [expr {$x + 10000}] [expr {$y + $length}] STRIPE
+  odb::dbSBox_create $swire [$tech findVia TopVia2EWNS] [expr {$x + 5000}] [expr {$y + 5000}] STRIPE
+  return $net
 }

@@ -21,7 +21,7 @@ expect() {
 }
 
 mkdir -p "$built"
-for fixture in decap_good decap_short spare_good spare_gap spare_untied spare_clock_tied utilization_good utilization_high supply_grid; do
+for fixture in decap_good decap_short spare_good spare_gap spare_untied spare_clock_tied utilization_good utilization_high supply_grid signal_layers_good signal_layers_wire signal_layers_port; do
   if ! openroad -exit -no_init -no_splash "$cases/$fixture.tcl" >"$built/$fixture.log" 2>&1; then
     echo "WRONG: $cases/$fixture.tcl did not build (see $built/$fixture.log)"
     wrong=$((wrong + 1))
@@ -36,6 +36,8 @@ expect fail $checks/reset_xcheck.py --no-rtl --netlist $cases/reset_unreset_flop
 
 expect pass $checks/current_density.py --ir $built/supply_grid --odb $built/supply_grid.odb --work build/checks/current_density_case
 expect fail $checks/current_density.py --ir $cases/current_hot --odb $built/supply_grid.odb --work build/checks/current_density_case
+expect fail $checks/current_density.py --ir $cases/current_diagonal --odb $built/supply_grid.odb --work build/checks/current_density_case
+expect fail $checks/current_density.py --ir $cases/current_offgrid --odb $built/supply_grid.odb --work build/checks/current_density_case
 
 expect pass $checks/odb_check decap_share $built/decap_good.odb
 expect fail $checks/odb_check decap_share $built/decap_short.odb
@@ -48,9 +50,14 @@ expect fail $checks/odb_check spare_cells $built/spare_clock_tied.odb
 expect pass $checks/odb_check utilization $built/utilization_good.odb
 expect fail $checks/odb_check utilization $built/utilization_high.odb
 
+expect pass $checks/odb_check signal_layers $built/signal_layers_good.odb
+expect fail $checks/odb_check signal_layers $built/signal_layers_wire.odb
+expect fail $checks/odb_check signal_layers $built/signal_layers_port.odb
+
 # a check that cannot read its input fails
 expect fail $checks/odb_check utilization $built/missing.odb
 expect fail $checks/current_density.py --ir $built/missing --odb $built/supply_grid.odb --work build/checks/current_density_case
+expect fail $checks/netlist_bist.py --netlist $built/missing.v --work build/checks/netlist_bist_case
 
 if [ $wrong -ne 0 ]; then
   echo "FAIL check cases: $wrong wrong"

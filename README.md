@@ -121,8 +121,9 @@ the stitched placement.
 |---|---|
 | `make place` | synthesis to detailed placement, with the timing report and picture |
 | `make backend` | clock trees, spares, global route, decap, detailed route, route repair, fill, final views, GDS and the keep-out check |
-| `make signoff` | everything above from a clean checkout, then `signoff run signoff/doris.toml` in full and the project's own checks |
-| `make own_checks` | scan shift simulation on the final netlist, four-state reset simulation, current density, decap share, spare cells, utilization |
+| `make signoff` | everything above from a clean checkout, then `signoff run signoff/doris.toml` in full, the project's own checks and the netlist tests |
+| `make own_checks` | four-state reset simulation, current density, decap share, spare cells, utilization |
+| `make netlist_tests` | memory BIST (fault-free and with a stuck bit in each SRAM) and scan shift through the six chains, simulated from the pins on the final netlist |
 
 Each synthesis and placement stage is redone when the content of its inputs changes; the
 back-end stages follow their inputs' dates. The back-end stages run on eight threads and detailed
