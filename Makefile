@@ -34,7 +34,9 @@ $(STAMPS)/pdn: $(STAMPS)/scan_swap FORCE
 	@$(STAMP) $@ $< flow/pdn.tcl
 $(STAMPS)/global_place: $(STAMPS)/pdn FORCE
 	@$(STAMP) $@ $< flow/global_place.tcl
-$(STAMPS)/scan_stitch: $(STAMPS)/global_place FORCE
+$(STAMPS)/collar_fences: $(STAMPS)/global_place FORCE
+	@$(STAMP) $@ $< flow/collar_fences.tcl
+$(STAMPS)/scan_stitch: $(STAMPS)/collar_fences FORCE
 	@$(STAMP) $@ $< flow/scan_stitch.tcl
 $(STAMPS)/detail_place: $(STAMPS)/scan_stitch FORCE
 	@$(STAMP) $@ $< flow/detail_place.tcl
@@ -64,9 +66,12 @@ pdn: $(FLOW)/2_3_pdn.odb
 $(FLOW)/2_3_pdn.odb: $(STAMPS)/pdn | $(FLOW)/2_2_scan_swap.odb
 	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(LOGS)/2_3_pdn.log
 
+# global placement, then the bist collars' fences and the first legalization
 global_place: $(FLOW)/3_1_global_place.odb
-$(FLOW)/3_1_global_place.odb: $(STAMPS)/global_place | $(FLOW)/2_3_pdn.odb
-	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(LOGS)/3_1_global_place.log
+$(FLOW)/3_1_gpl.odb: $(STAMPS)/global_place | $(FLOW)/2_3_pdn.odb
+	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(LOGS)/3_1_gpl.log
+$(FLOW)/3_1_global_place.odb: $(STAMPS)/collar_fences | $(FLOW)/3_1_gpl.odb
+	$(OPENROAD) flow/collar_fences.tcl 2>&1 | tee $(LOGS)/3_1_global_place.log
 
 scan_stitch: $(FLOW)/3_2_scan_stitch.odb
 $(FLOW)/3_2_scan_stitch.odb: $(STAMPS)/scan_stitch | $(FLOW)/3_1_global_place.odb

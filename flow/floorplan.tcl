@@ -116,8 +116,13 @@ foreach sram $srams {
 }
 
 # process monitor keep-out in the north-east corner: no cells, no Metal1 to Metal5
-set keepout_low [expr {$core_high - $keepout_fraction * $core_side}]
-set keepout [list $keepout_low $keepout_low $core_high $core_high]
+# its lower edges are moved out to the site grid (0.48 um) in x and to a row edge (3.78 um) in y, so
+# that the no-fill shapes drawn over it stay on the 5 nm manufacturing grid and rows end on a site
+set keepout_edge [expr {$core_high - $keepout_fraction * $core_side}]
+set keepout_x [expr {$core_low + floor(($keepout_edge - $core_low) / 0.48) * 0.48}]
+set keepout_y [expr {$core_low + floor(($keepout_edge - $core_low) / 3.78) * 3.78}]
+set keepout [list $keepout_x $keepout_y $core_high $core_high]
+puts [format "floorplan: keep-out from (%.3f, %.3f) to the core's north-east corner" $keepout_x $keepout_y]
 create_blockage -region $keepout
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]

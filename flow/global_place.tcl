@@ -26,27 +26,7 @@ set keepout_area [expr {pow($keepout_fraction * [$core dx] / $dbu, 2)}]
 set utilization [format %.1f [expr {100.0 * $cell_area / ($core_area - $keepout_area)}]]
 
 global_placement -timing_driven -routability_driven -density $place_density
-
-# the channels' partial blockages have held global placement near half density there; the detailed
-# placer and the tree builder treat any blockage that is not soft as hard and would push every cell
-# out of the channels, so the partial blockages become soft ones from here on
-set channels 0
-foreach blockage [$block getBlockages] {
-  if {[$blockage getMaxDensity] > 0.0 && [$blockage getMaxDensity] < 100.0} {
-    $blockage setSoft
-    incr channels
-  }
-}
-puts "global_place: $channels channel blockages made soft"
-if {$channels == 0} {
-  error "global_place: no channel blockage found"
-}
-
-# legal positions from the start, so that stitching and the checks see the cells where they stay;
-# cells that global placement left over a flush sram may need to travel past the next channel
-detailed_placement -max_displacement {600 600}
-estimate_parasitics -placement
-write_timing_report build/flow/reports/global_place_timing.rpt \
-  [list "utilization at placement start: $utilization% of the core less the keep-out"]
-
-write_db build/flow/3_1_global_place.odb
+set channel [open build/flow/reports/placement_start.txt w]
+puts $channel "utilization at placement start: $utilization% of the core less the keep-out"
+close $channel
+write_db build/flow/3_1_gpl.odb

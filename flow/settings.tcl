@@ -25,7 +25,7 @@ set sram_places {
   u_core.u_sample_buffer.u_sbuf_b1.u_macro    744.51 526.18   MX
 }
 
-# bist collars and their srams; each collar's fence starts fence_gap from the sram's row halo
+# bist collars and their srams
 set collar_srams {
   u_collar_sbuf_a0 u_core.u_sample_buffer.u_sbuf_a0.u_macro
   u_collar_sbuf_a1 u_core.u_sample_buffer.u_sbuf_a1.u_macro
@@ -36,7 +36,6 @@ set collar_srams {
   u_collar_meas    u_core.u_measurement.u_sram.u_macro
   u_collar_beacon  u_core.u_scheduler.u_sram.u_macro
 }
-set fence_gap 0.0
 
 # pad order, west and east from the bottom, south and north from the left;
 # vdd, vss, iovdd and iovss stand for the side's next supply pad of that kind
