@@ -6,7 +6,8 @@ The plan was reviewed before design work, from the requirements and the plan alo
 below was shown with a concrete case worked step by step through the plan, and the plan and the
 specification now carry its fix. The last column names the bench run or flow run that shows the
 fix holds. The bench runs are workload, early_blocks, loop, resets, spi, epochs, scheduler, overrun, bist and
-testmode.
+testmode. bist_inside is the run of the extra BIST bench, which binds watchers into the memory models
+and the BIST controller and runs in the coverage and mutants checks.
 
 First review
 ============
@@ -260,9 +261,9 @@ collar's ``run_q`` at E2, and the collars' registers clear at E3.
        no collar signal involved. The register port refuses memory accesses until E4, and the
        specification and the interface say that the memories stay busy for four core cycles after
        ``bist_en`` falls at its synchronizer.
-     - bist, with a new check at every core_clk edge that no macro has its BIST enable high while
-       ``bist_active`` is low and that no functional enable reaches a macro whose BIST enable is
-       high, through a completed and an aborted BIST; gatesim
+     - bist_inside, with a check at every core_clk edge that no macro has its BIST enable high
+       while ``bist_active`` is low and that no functional enable reaches a macro whose BIST enable
+       is high, through a completed and an aborted BIST
    * - B2
      - A run completes, so the collar's sequencer is idle and only ``run_q`` holds its clock gate
        open. If the busy term of the gate enable means a running sequencer, the enable is low
@@ -279,7 +280,7 @@ collar's ``run_q`` at E2, and the collars' registers clear at E3.
        priority over the sequencer. ``run_q`` and ``run_q_last`` are the collar's only ungated
        registers.
      - bist (the integ scenario after the first BIST fails when a macro stays on its BIST port)
-       and the new check of B1; the mutants check
+       and the check of B1 in bist_inside; the mutants check
    * - B3
      - A run ends with ``bist_done`` and ``bist_fail`` high, and ``bist_en`` then goes low for three
        core cycles, the shortest low that the interface guarantees to be seen. ``bist_level`` is
@@ -292,8 +293,9 @@ collar's ``run_q`` at E2, and the collars' registers clear at E3.
      - ``bist_done <= bist_level & run[7] & (&done_sync)`` and ``bist_fail <= bist_level & run[7] &
        (|fail_sync)``. ``run[7]`` rises at least eight cycles after the chain restarts, when
        ``done_sync`` and ``fail_sync`` have been low since E4.
-     - bist, with a new check that drops ``bist_en`` for three core cycles after a run that ended
-       with done and fail high, and requires both pins low from then until the new run ends
+     - bist and bist_inside, with a check that drops ``bist_en`` for three core cycles after a run
+       that ended with done high (bist) or with done and fail high (bist_inside), and requires both
+       pins low from then until the new run ends
    * - B4
      - The scan stitch traces a flop's clock through buffers and clock gates back to the core_clk
        pad, so the collars' gated flops and the ungated flops count as one clock tree and a chain
@@ -319,7 +321,7 @@ collar's ``run_q`` at E2, and the collars' registers clear at E3.
        no later than ``bist_done`` and held until ``bist_en`` falls, and a fault-free run after it
        with both low. One case forces the bit only for the last read of the beacon collar, which
        starts last.
-     - bist, with the new fault checks; the mutants check
+     - bist_inside, with the fault checks; the mutants check
    * - B6
      - The specification gives 5,120 cycles (42.7 us) for the test. With the start chain and the
        registered crossings, and the present collar pipeline, ``bist_done`` rises 5,139 cycles

@@ -1127,47 +1127,242 @@
     status_expect_clean("after the nominal blocks");
   endtask
 
-  // March C- on all eight memories, with the memories refused meanwhile
+  localparam int BIST_CYCLES = 5139;
+
+  // Pin model of BIST, stepped at every falling edge of core_clk while bist_watch is set. bist_en
+  // is taken as the two-flop synchronizer takes it on the rising edges. bist_done must be high from
+  // exactly BIST_CYCLES edges after the synchronized rise, bist_fail may rise only in a run that
+  // started with fail_expected set and no later than bist_done, and both must hold until the edge
+  // after the synchronized fall and stay low from there until the next run ends.
+  bit bist_watch = 0;
+  int bist_edge = 0;
+  int bist_en_edge = -1;
+  int bist_rise_edge = -1;
+  int bist_fall_edge = -1;
+  int done_rise_edge = -1;
+  int fail_rise_edge = -1;
+  bit fail_expected = 0;
+  bit run_faulted = 0;
+  bit bist_figure_shown = 0;
+
+  function automatic string bist_edge_name(input int ahead);
+    int number;
+    number = bist_edge + ahead;
+    if (!bist_watch)
+      return "a core edge outside the watched BIST runs";
+    if (bist_fall_edge > bist_rise_edge)
+      return $sformatf("core edge E%0d (E0 is the synchronized fall of bist_en)", number - bist_fall_edge);
+    if (bist_rise_edge >= 0)
+      return $sformatf("core edge %0d after the synchronized rise of bist_en", number - bist_rise_edge);
+    return $sformatf("core edge %0d of the BIST watch", number);
+  endfunction
+
+  task automatic watch_bist_pins();
+    bit stage;
+    bit level;
+    bit level_before;
+    bit done_before;
+    bit done_due;
+    bit fail_low_due;
+    bit fail_held;
+    bit done_reported;
+    bit fail_reported;
+    stage = bist_en;
+    level = bist_en;
+    done_before = 1'b0;
+    fail_held = 1'b0;
+    done_reported = 1'b0;
+    fail_reported = 1'b0;
+    bist_edge = 0;
+    bist_rise_edge = -1;
+    bist_fall_edge = -1;
+    while (bist_watch) begin
+      @(negedge core_clk);
+      bist_edge = bist_edge + 1;
+      level_before = level;
+      level = stage;
+      if (bist_en && !stage)
+        bist_en_edge = bist_edge;
+      stage = bist_en;
+      if (level && !level_before) begin
+        bist_rise_edge = bist_edge;
+        run_faulted = fail_expected;
+        done_rise_edge = -1;
+        fail_rise_edge = -1;
+        fail_held = 1'b0;
+        done_reported = 1'b0;
+        fail_reported = 1'b0;
+      end
+      if (!level && level_before) begin
+        bist_fall_edge = bist_edge;
+        done_reported = 1'b0;
+        fail_reported = 1'b0;
+      end
+      done_due = level_before && bist_edge - bist_rise_edge >= BIST_CYCLES;
+      fail_low_due = !level_before || !run_faulted;
+
+      if (bist_done === 1'b1 && !done_before && level_before)
+        done_rise_edge = bist_edge;
+      done_before = bist_done === 1'b1;
+      if (bist_done !== done_due && !done_reported) begin
+        fail($sformatf("bist_done %b at %s, expected %b", bist_done, bist_edge_name(0), done_due));
+        done_reported = 1'b1;
+      end
+
+      if (fail_low_due) begin
+        if (bist_fail !== 1'b0 && !fail_reported) begin
+          fail($sformatf("bist_fail %b at %s, expected 0", bist_fail, bist_edge_name(0)));
+          fail_reported = 1'b1;
+        end
+      end else if (!fail_reported) begin
+        if (bist_fail === 1'b1 && !fail_held) begin
+          fail_held = 1'b1;
+          fail_rise_edge = bist_edge;
+        end else if (bist_fail !== 1'b1 && fail_held) begin
+          fail($sformatf("bist_fail fell at %s, with bist_en still high", bist_edge_name(0)));
+          fail_reported = 1'b1;
+        end
+        if (done_due && bist_fail !== 1'b1) begin
+          fail($sformatf("bist_fail low at %s, where bist_done is due after a run with a stuck bit",
+                         bist_edge_name(0)));
+          fail_reported = 1'b1;
+        end
+      end
+    end
+  endtask
+
+  task automatic bist_watch_start();
+    bist_watch = 1;
+    fork
+      watch_bist_pins();
+    join_none
+    core_low_phase();
+  endtask
+
+  task automatic bist_watch_stop();
+    bist_watch = 0;
+    core_low_phase();
+  endtask
+
+  // bist_en changes a quarter period after a falling edge of core_clk, away from the edges at which
+  // its synchronizer samples it
+  task automatic bist_start();
+    core_low_phase();
+    bist_en = 1'b1;
+  endtask
+
+  // bist_en low for exactly three core edges, the shortest low that the interface lets the
+  // synchronizer see
+  task automatic bist_restart();
+    core_low_phase();
+    bist_en = 1'b0;
+    repeat (3)
+      core_low_phase();
+    bist_en = 1'b1;
+  endtask
+
+  task automatic bist_stop(input string what);
+    logic [31:0] status;
+    core_low_phase();
+    bist_en = 1'b0;
+    repeat (8)
+      core_low_phase();
+    reg_read(REG_STATUS, status);
+    if (status[STATUS_BIST_DONE] || status[STATUS_BIST_FAIL])
+      fail($sformatf("STATUS %08h after bist_en fell at the end of %s", status, what));
+  endtask
+
+  // a completed run: its length from the pins and its result in STATUS
+  task automatic bist_wait_done(input string what);
+    logic [31:0] status;
+    for (int i = 0; i < 2 * BIST_CYCLES && bist_done !== 1'b1; i++)
+      core_low_phase();
+    if (bist_done !== 1'b1) begin
+      fail($sformatf("%s: bist_done never rose", what));
+      return;
+    end
+    repeat (8)
+      core_low_phase();
+    note($sformatf("%s: bist_done rose %0d core edges after bist_en, %0d after its synchronized rise; bist_fail %b",
+                   what, done_rise_edge - bist_en_edge + 1, done_rise_edge - bist_rise_edge, bist_fail));
+    if (!bist_figure_shown)
+      $display("FIGURE bist_cycles %0d", done_rise_edge - bist_rise_edge);
+    bist_figure_shown = 1;
+    if (run_faulted)
+      note($sformatf("%s: bist_fail rose %0d core edges after the synchronized rise of bist_en", what,
+                     fail_rise_edge - bist_rise_edge));
+    reg_read(REG_STATUS, status);
+    if (!status[STATUS_BIST_DONE] || status[STATUS_BIST_FAIL] != run_faulted)
+      fail($sformatf("%s: STATUS %08h at the end of BIST", what, status));
+  endtask
+
+  // noise into the sample FIFOs while the memories are busy, so that the block writer has a write
+  // waiting when they are released
+  task automatic adc_burst();
+    adc_source = SOURCE_NOISE;
+    adc_stop_at = 1 << 30;
+    #(2000.0);
+  endtask
+
+  // one word in each memory space, written and read back over SPI
+  task automatic memories_expect(input string where);
+    spi_write(SPACE_STATE_A, 16'd37, 64'h1234_5678_9ABC_DEF0);
+    spi_write(SPACE_STATE_B, 16'd131, 64'hFEDC_BA98_7654_3210);
+    spi_write(SPACE_MEASUREMENT, 16'd129, 64'h0011_2233_4455_6677);
+    spi_write(SPACE_BEACON, 16'd300, 64'h0000_0000_8899_AABB);
+    mem_expect(SPACE_STATE_A, 16'd37, 64'h1234_5678_9ABC_DEF0, {"state A ", where});
+    mem_expect(SPACE_STATE_B, 16'd131, 64'hFEDC_BA98_7654_3210, {"state B ", where});
+    mem_expect(SPACE_MEASUREMENT, 16'd129, 64'h0011_2233_4455_6677, {"measurement word ", where});
+    mem_expect(SPACE_BEACON, 16'd300, 64'h0000_0000_8899_AABB, {"beacon ", where});
+  endtask
+
+  // March C- on all eight memories from the pins, with the memories refused meanwhile, then an
+  // abort and a restart
   task automatic run_bist();
     logic [31:0] status;
-    real start;
 
     spi_write(SPACE_STATE_A, 16'd11, 64'h0F0F_0F0F_F0F0_F0F0);
-    for (int round = 0; round < 2; round++) begin
-      #(77.7);
-      bist_en = 1'b1;
-      start = $realtime;
-      #(3000.0);
-      reg_read(REG_STATUS, status);
-      if (status[STATUS_BIST_DONE])
-        fail("STATUS.BIST_DONE set 3 us into BIST");
-      refused_read(SPACE_STATE_A, 16'd11, "state A in BIST");
-      refused_read(SPACE_STATE_B, 16'd11, "state B in BIST");
-      refused_read(SPACE_MEASUREMENT, 16'd11, "the measurement buffer in BIST");
-      refused_read(SPACE_BEACON, 16'd11, "the beacon table in BIST");
-      spi_write(SPACE_STATE_B, 16'd11, 64'd0);
-      expect_refused("state write in BIST");
-      reg_expect(REG_ID, ID_VALUE, "ID in BIST");
-      while (bist_done !== 1'b1 && $realtime - start < 1.0e6)
-        #(100.0);
-      if (bist_done !== 1'b1)
-        fail("bist_done never rose");
-      if (bist_fail !== 1'b0)
-        fail("bist_fail high on fault-free memories");
-      note($sformatf("BIST done after %0.1f us", ($realtime - start) / 1000.0));
-      reg_read(REG_STATUS, status);
-      if (!status[STATUS_BIST_DONE] || status[STATUS_BIST_FAIL])
-        fail($sformatf("STATUS %08h at the end of BIST", status));
-      bist_en = 1'b0;
-      #(500.0);
-      if (bist_done !== 1'b0)
-        fail("bist_done still high after bist_en fell");
-      reg_read(REG_STATUS, status);
-      if (status[STATUS_BIST_DONE])
-        fail("STATUS.BIST_DONE set after bist_en fell");
-      if (round == 0)
-        run_scenario("integ");
-    end
+    bist_watch_start();
+    bist_start();
+    #(3000.0);
+    reg_read(REG_STATUS, status);
+    if (status[STATUS_BIST_DONE])
+      fail("STATUS.BIST_DONE set 3 us into BIST");
+    refused_read(SPACE_STATE_A, 16'd11, "state A in BIST");
+    refused_read(SPACE_STATE_B, 16'd11, "state B in BIST");
+    refused_read(SPACE_MEASUREMENT, 16'd11, "the measurement buffer in BIST");
+    refused_read(SPACE_BEACON, 16'd11, "the beacon table in BIST");
+    spi_write(SPACE_STATE_B, 16'd11, 64'd0);
+    expect_refused("state write in BIST");
+    reg_expect(REG_ID, ID_VALUE, "ID in BIST");
+    bist_wait_done("the first run");
+    adc_burst();
+    bist_stop("the first run");
+    #(1000.0);
+    adc_stop_now();
+    bist_watch_stop();
+    run_scenario("integ");
+
+    // abort in mid-march
+    bist_watch_start();
+    bist_start();
+    repeat (1500)
+      core_low_phase();
+    adc_burst();
+    bist_stop("the aborted run");
+    #(1000.0);
+    adc_stop_now();
+    memories_expect("after an aborted BIST");
+    status_expect_clean("after the aborted BIST");
+
+    // a run after the abort, then a restart after bist_done
+    bist_start();
+    bist_wait_done("the run after the abort");
+    bist_restart();
+    bist_wait_done("the restart after a completed run");
+    bist_stop("the last run");
+    bist_watch_stop();
+    memories_expect("after BIST");
     status_expect_clean("after BIST");
   endtask
 

@@ -134,7 +134,7 @@ fills the routed database without the route repair (`ROUTE_REPAIR=1` runs it), a
 | folder | contents |
 |---|---|
 | rtl/ | SystemVerilog, one module per file; top `doris_chip`, core `doris_core` |
-| tb/ | the self-checking top-level testbench and its vectors |
+| tb/ | the self-checking top-level testbench and its vectors, and the BIST bench that watches the memories and the BIST controller from inside (an extra bench of the coverage and mutants checks) |
 | model/ | the bit-exact reference model and the vector generator |
 | constraints/ | SDC by mode: func, shift, bist |
 | flow/ | ORFS synthesis settings and the project's Tcl stages |
