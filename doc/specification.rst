@@ -965,7 +965,12 @@ widths. The front-end, loop-update and lane-field guides scale the same way.
      - lanes
 
 The regions are placement guides rather than exclusive fences, so clock and repair buffers can go
-where they are needed. The state block is flush with the north edge rather than at its scaled
+where they are needed. The BIST collars are the exception: each collar's registers, and the logic
+that feeds only them, stand in an exclusive fence along its SRAM's pin row, as wide as the SRAM,
+sized for 35% density but at most ten rows (37.8 um) deep, on the row and site grid beyond the
+SRAM's 2 um row halo. The fences are drawn after global placement and the detailed placer moves
+the collars into them. The CI floorplan check holds every collar cell within 60 um of its SRAM's
+pin row. The state block is flush with the north edge rather than at its scaled
 origin. With a strip of rows above stateA, the placer put logic there whose nets ran below stateB,
 and since no signal crosses a macro, global routing overflowed over the block and west of it.
 
@@ -1022,7 +1027,11 @@ clock arrival of their clock.
 
 The SRAM clock pins are clocked about 0.5 ns ahead of the registers around them, from a branch of
 the core_clk tree that is shorter by that amount. The timer sees the offset as propagated clock
-latency, so it needs no exception. The figures below come from the kit's Liberty (slow 1.08 V,
+latency, so it needs no exception. Each SRAM's clock buffer taps the nearest tree net that arrives
+early enough once its wire is repeated. A clock wire longer than 200 um gets sg13g2_buf_8
+repeaters along its path (about 0.12 ns each), and so does the input of a tree buffer that the
+tree stage moves across an SRAM to its loads' side, so that no clock wire crosses an SRAM
+unbuffered. Delay cells then set the lead. The figures below come from the kit's Liberty (slow 1.08 V,
 125 C, and fast 1.32 V, -55 C), with 0.19 ns of clock slew and sharp data edges. Access times span
 the tables' slew and load range.
 

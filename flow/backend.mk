@@ -30,16 +30,26 @@ $(FLOW)/4_1_shift.odb: $(FLOW)/4_1_tree.odb flow/cts_shift.tcl
 $(FLOW)/4_1_cts.odb: $(FLOW)/4_1_shift.odb flow/cts_repair.tcl
 	$(BACKEND_OPENROAD) flow/cts_repair.tcl 2>&1 | tee $(LOGS)/4_1_cts.log
 
-# the spare-cell map is a hand-off view
+# cluster centres as the spare-cell check finds them; the hand-off map comes from the final database
 spares: $(FLOW)/4_2_spares.odb $(FLOW)/spare_cells.csv $(FLOW)/reports/timing_4_2_spares_func.rpt
 $(FLOW)/4_2_spares.odb: $(FLOW)/4_1_cts.odb flow/spares.tcl
 	$(BACKEND_OPENROAD) flow/spares.tcl 2>&1 | tee $(LOGS)/4_2_spares.log
 $(FLOW)/spare_cells.csv: $(FLOW)/4_2_spares.odb scripts/checks/spare_cells.tcl
 	scripts/checks/odb_check spare_cells $< --map $@
 
+# global route and electrical repair, then setup and hold on its estimate in every mode
 global_route: $(FLOW)/5_1_grt.odb $(FLOW)/reports/timing_5_1_grt_func.rpt
-$(FLOW)/5_1_grt.odb: $(FLOW)/4_2_spares.odb flow/global_route.tcl
-	QT_QPA_PLATFORM=offscreen $(BACKEND_OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOGS)/5_1_grt.log
+$(FLOW)/5_1_groute.odb: $(FLOW)/4_2_spares.odb flow/global_route.tcl
+	QT_QPA_PLATFORM=offscreen $(BACKEND_OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOGS)/5_1_groute.log
+$(FLOW)/5_1_grt_shift.odb: $(FLOW)/5_1_groute.odb flow/grt_repair.tcl
+	REPAIR_MODE=shift REPAIR_INPUT=5_1_groute REPAIR_OUTPUT=5_1_grt_shift \
+	  $(BACKEND_OPENROAD) flow/grt_repair.tcl 2>&1 | tee $(LOGS)/5_1_grt_shift.log
+$(FLOW)/5_1_grt_bist.odb: $(FLOW)/5_1_grt_shift.odb flow/grt_repair.tcl
+	REPAIR_MODE=bist REPAIR_INPUT=5_1_grt_shift REPAIR_OUTPUT=5_1_grt_bist \
+	  $(BACKEND_OPENROAD) flow/grt_repair.tcl 2>&1 | tee $(LOGS)/5_1_grt_bist.log
+$(FLOW)/5_1_grt.odb: $(FLOW)/5_1_grt_bist.odb flow/grt_repair.tcl
+	REPAIR_MODE=func REPAIR_INPUT=5_1_grt_bist REPAIR_OUTPUT=5_1_grt \
+	  QT_QPA_PLATFORM=offscreen $(BACKEND_OPENROAD) flow/grt_repair.tcl 2>&1 | tee $(LOGS)/5_1_grt.log
 
 decap: $(FLOW)/5_2_decap.odb
 $(FLOW)/5_2_decap.odb: $(FLOW)/5_1_grt.odb flow/decap.tcl scripts/checks/decap_share.tcl
@@ -50,20 +60,21 @@ detail_route: $(FLOW)/5_3_route.odb $(FLOW)/reports/timing_5_3_route_func.rpt
 $(FLOW)/5_3_route.odb: $(FLOW)/5_2_decap.odb flow/detail_route.tcl
 	$(ROUTE_OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_3_route.log
 
-# setup and hold repair on extracted parasitics, and the router again for the nets it touched
+# post-route eco on extracted parasitics, scan shift first and then the functional mode; each round
+# reads the parasitics of an extraction session of its own and routes again the nets it touched
 route_repair: $(FLOW)/5_3_repair.odb $(FLOW)/reports/timing_5_3_repair_func.rpt
-$(FLOW)/5_3_repair_shift.odb: $(FLOW)/5_3_route.odb flow/route_repair.tcl
-	REPAIR_MODE=shift REPAIR_INPUT=5_3_route REPAIR_OUTPUT=5_3_repair_shift \
+$(FLOW)/%_slow.spef: $(FLOW)/%.odb flow/route_extract.tcl
+	EXTRACT_INPUT=$* $(BACKEND_OPENROAD) flow/route_extract.tcl 2>&1 | tee $(LOGS)/$*_extract.log
+$(FLOW)/5_3_repair_shift.odb: $(FLOW)/5_3_route_slow.spef flow/route_repair.tcl
+	REPAIR_MODE=shift REPAIR_INPUT=5_3_route REPAIR_PARASITICS=5_3_route REPAIR_OUTPUT=5_3_repair_shift \
 	  $(ROUTE_OPENROAD) flow/route_repair.tcl 2>&1 | tee $(LOGS)/5_3_repair_shift.log
-$(FLOW)/5_3_repair.odb: $(FLOW)/5_3_repair_shift.odb flow/route_repair.tcl
-	REPAIR_MODE=func REPAIR_INPUT=5_3_repair_shift REPAIR_OUTPUT=5_3_repair \
+$(FLOW)/5_3_repair.odb: $(FLOW)/5_3_repair_shift_slow.spef flow/route_repair.tcl
+	REPAIR_MODE=func REPAIR_INPUT=5_3_repair_shift REPAIR_PARASITICS=5_3_repair_shift REPAIR_OUTPUT=5_3_repair \
 	  $(ROUTE_OPENROAD) flow/route_repair.tcl 2>&1 | tee $(LOGS)/5_3_repair.log
+.PRECIOUS: $(FLOW)/%_slow.spef
 
-# ROUTE_REPAIR=0 fills the routed database as it is. It is the default while the route repair's
-# incremental routing in a new session fails: the first try stopped on 82 diagonal wires at the
-# SRAM pins (DRT-1010), the second found 728,212 violations after its first pass, while the same
-# database read into a new session and routed again without the repair had none at 10% of that pass
-ROUTE_REPAIR ?= 0
+# ROUTE_REPAIR=0 fills the routed database as it is
+ROUTE_REPAIR ?= 1
 FILL_INPUT = $(if $(filter 1,$(ROUTE_REPAIR)),5_3_repair,5_3_route)
 fill: $(FLOW)/5_4_fill.odb
 $(FLOW)/5_4_fill.odb: $(FLOW)/$(FILL_INPUT).odb flow/fill.tcl
@@ -92,3 +103,56 @@ check_keepout: $(FLOW)/6_final.gds $(FLOW)/6_final.def flow/keepout.py
 	! $(KLAYOUT) -zz -rd gds_file=$(FLOW)/keepout_metal3.gds -rd def_file=$(FLOW)/6_final.def -r flow/keepout.py
 
 backend: cts spares global_route decap detail_route $(if $(filter 1,$(ROUTE_REPAIR)),route_repair) fill final gds final_picture
+
+# hand-off views from the final database, each in a session of its own on one thread and at most
+# four side by side; the pad list and the spare-cell map are committed beside their scripts
+HANDOFF = build/handoff
+HANDOFF_OPENROAD = openroad -exit -no_init -threads 1
+HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_VIEWS = $(HANDOFF)/doris_chip.gds $(HANDOFF)/doris_chip.lvs.v $(HANDOFF)/doris_chip.lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/doris_chip_$(corner).spef $(HANDOFF)/doris_chip_$(corner).lib) \
+  $(foreach mode,$(TIMING_MODES),$(HANDOFF)/doris_chip_$(mode).sdc) \
+  $(HANDOFF)/pad_list.csv $(HANDOFF)/spare_map.csv
+
+.PHONY: handoff handoff_views
+handoff:
+	start=$$(date +%s); \
+	$(MAKE) -j 4 handoff_views && echo "handoff: every view in $(HANDOFF) after $$(( $$(date +%s) - start )) s"
+
+handoff_views: $(HANDOFF_VIEWS)
+
+# the views follow the content of the final database and GDS, and make handoff builds neither: the
+# stages' dates, which a fresh checkout renews, would otherwise rerun the whole flow
+$(HANDOFF)/final.stamp: FORCE
+	@test -f $(FLOW)/6_final.odb -a -f $(FLOW)/6_final.gds || { echo "handoff: $(FLOW) has no 6_final.odb or 6_final.gds"; exit 1; }
+	@$(STAMP) $@ $(FLOW)/6_final.odb $(FLOW)/6_final.gds
+
+$(HANDOFF)/logs:
+	mkdir -p $@
+
+$(HANDOFF)/doris_chip.gds: $(HANDOFF)/final.stamp flow/handoff/gds.py | $(HANDOFF)/logs
+	$(KLAYOUT) -zz -r flow/handoff/gds.py 2>&1 | tee $(HANDOFF)/logs/gds.log
+
+$(HANDOFF)/doris_chip.lvs.v: $(HANDOFF)/final.stamp flow/handoff/netlist.tcl | $(HANDOFF)/logs
+	$(HANDOFF_OPENROAD) flow/handoff/netlist.tcl 2>&1 | tee $(HANDOFF)/logs/netlist.log
+
+$(HANDOFF)/doris_chip.lef: $(HANDOFF)/final.stamp flow/handoff/abstract.tcl | $(HANDOFF)/logs
+	$(HANDOFF_OPENROAD) flow/handoff/abstract.tcl 2>&1 | tee $(HANDOFF)/logs/abstract.log
+
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/doris_chip_$(corner).spef) &: $(HANDOFF)/final.stamp flow/handoff/spef.tcl \
+    flow/corners.tcl | $(HANDOFF)/logs
+	$(HANDOFF_OPENROAD) flow/handoff/spef.tcl 2>&1 | tee $(HANDOFF)/logs/spef.log
+
+# the port budgets' reference pins come from the tree's arrivals with extracted parasitics
+$(foreach mode,$(TIMING_MODES),$(HANDOFF)/doris_chip_$(mode).sdc): $(HANDOFF)/doris_chip_%.sdc: $(HANDOFF)/final.stamp \
+    $(HANDOFF)/doris_chip_slow_1p08V_125C.spef $(HANDOFF)/doris_chip_fast_1p32V_m40C.spef flow/handoff/sdc.tcl $(BACKEND_SETTINGS)
+	MODE=$* $(HANDOFF_OPENROAD) flow/handoff/sdc.tcl 2>&1 | tee $(HANDOFF)/logs/sdc_$*.log
+
+$(HANDOFF)/doris_chip_%.lib: $(HANDOFF)/doris_chip_%.spef $(HANDOFF)/doris_chip_func.sdc flow/handoff/liberty.tcl
+	CORNER=$(firstword $(subst _, ,$*)) $(HANDOFF_OPENROAD) flow/handoff/liberty.tcl 2>&1 | tee $(HANDOFF)/logs/liberty_$*.log
+
+$(HANDOFF)/pad_list.csv: $(HANDOFF)/final.stamp flow/handoff/pad_list.tcl flow/handoff/pad_sites.tcl | $(HANDOFF)/logs
+	$(HANDOFF_OPENROAD) flow/handoff/pad_list.tcl 2>&1 | tee $(HANDOFF)/logs/pad_list.log
+
+$(HANDOFF)/spare_map.csv: $(HANDOFF)/final.stamp flow/handoff/spare_map.tcl | $(HANDOFF)/logs
+	$(HANDOFF_OPENROAD) flow/handoff/spare_map.tcl 2>&1 | tee $(HANDOFF)/logs/spare_map.log

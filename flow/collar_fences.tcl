@@ -26,10 +26,13 @@ if {$channels == 0} {
 }
 
 # each bist collar in a fence along its sram's pin edge, the width of the sram and deep enough for
-# its cells at 60% density, on the row and site grid beyond the sram's 2 um row halo; the macros' pins lie on their bottom
-# edge, which MX turns to the top. Global placement diverged on the thin fences (GPL-0305), so
-# they are drawn after it and the detailed placer moves the collars into them
-set fence_density 0.6
+# its cells at 35% density but at most ten rows (37.8 um), on the row and site grid beyond the
+# sram's 2 um row halo; the macros' pins lie on their bottom edge, which MX turns to the top. At
+# 60% the fences packed the pin rows, and global routing overflowed there (3,491 overflows after
+# three rounds, most along the meas sram's pin row and west of it). Global placement diverged on
+# thin fences (GPL-0305), so they are drawn after it and the detailed placer moves the collars in
+set fence_density 0.35
+set fence_rows_max 10
 set row_height 3.78
 foreach {collar sram} $collar_srams {
   set inst [$block findInst $sram]
@@ -97,7 +100,7 @@ foreach {collar sram} $collar_srams {
   set x1 [expr {[$core xMin] + int(ceil(double([$box xMin] - [$core xMin]) / $site)) * $site}]
   set x2 [expr {[$core xMin] + int(floor(double([$box xMax] - [$core xMin]) / $site)) * $site}]
   set width [expr {($x2 - $x1) / $dbu}]
-  set rows [expr {max(2, int(ceil($area / $fence_density / $width / $row_height)))}]
+  set rows [expr {min($fence_rows_max, max(2, int(ceil($area / $fence_density / $width / $row_height))))}]
   if {[$inst getOrient] eq "MX"} {
     set y1 [expr {[$core yMin] + int(ceil(double([$box yMax] + $halo - [$core yMin]) / $row)) * $row}]
     set y2 [expr {$y1 + $rows * $row}]

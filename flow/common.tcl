@@ -97,3 +97,22 @@ proc remove_buffer_chains {} {
   }
   return [llength $names]
 }
+
+# congestion pictures: the whole die, and the state channel's east mouth, where both state srams' read
+# buses and requests meet
+proc save_congestion {} {
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set boxes {}
+  foreach name {u_core.u_state_port_a.u_sram.u_macro u_core.u_state_port_b.u_sram.u_macro} {
+    lappend boxes [[$block findInst $name] getBBox]
+  }
+  lassign $boxes upper lower
+  set mouth_x [expr {max([$upper xMax], [$lower xMax]) / $dbu}]
+  set area [list [expr {$mouth_x - 300}] [expr {min([$upper yMin], [$lower yMin]) / $dbu - 100}] \
+    [expr {$mouth_x + 300}] [expr {max([$upper yMax], [$lower yMax]) / $dbu + 100}]]
+  set picture [list -display_option [list "Heat Maps/Routing Congestion" true] -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} -display_option {Nets/Signal false} -display_option {Nets/Clock false}]
+  save_image -area $area -width 1600 {*}$picture build/flow/reports/state_channel_congestion.png
+  save_image -width 2000 {*}$picture build/flow/reports/global_route_congestion.png
+}

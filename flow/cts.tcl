@@ -77,7 +77,59 @@ proc crosses_sram {x1 y1 x2 y2} {
   }
   return 0
 }
+# a clock wire longer than repeater_pitch gets sg13g2_buf_8 repeaters along an L path (x first), so
+# that no clock wire crosses an sram unbuffered; returns the net that now reaches the load pin
+set repeater_pitch [expr {round(200.0 * $dbu)}]
+set repeaters 0
+proc repeat_clock {net x1 y1 load x2 y2 tag} {
+  set points {}
+  set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+  set hops [expr {int(ceil(double($length) / $::repeater_pitch))}]
+  for {set hop 1} {$hop < $hops} {incr hop} {
+    set along [expr {$hop * $length / $hops}]
+    if {$along <= abs($x2 - $x1)} {
+      lappend points [expr {$x1 + ($x2 > $x1 ? $along : -$along)}] $y1
+    } else {
+      set rest [expr {$along - abs($x2 - $x1)}]
+      lappend points $x2 [expr {$y1 + ($y2 > $y1 ? $rest : -$rest)}]
+    }
+  }
+  if {![llength $points]} {
+    return $net
+  }
+  $load disconnect
+  set master [[ord::get_db] findMaster sg13g2_buf_8]
+  foreach {x y} $points {
+    incr ::repeaters
+    set buffer [odb::dbInst_create $::block $master clock_repeater_${tag}_$::repeaters]
+    set next [odb::dbNet_create $::block clock_repeater_net_${tag}_$::repeaters]
+    $next setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $next
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    lappend ::repeater_cells($tag) $buffer
+    set net $next
+  }
+  $load connect $net
+  return $net
+}
+
+# a driver's location, for a net's wire length
+proc driver_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getLocation]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    return [list [[$bterm getBBox] xCenter] [[$bterm getBBox] yCenter]]
+  }
+  return {}
+}
+
 set moved_buffers 0
+set repeated_inputs 0
 foreach inst [$block getInsts] {
   if {![string match clkbuf_* [$inst getName]]} {
     continue
@@ -116,8 +168,16 @@ foreach inst [$block getInsts] {
   }
   $inst setLocation {*}[$nearest getLocation]
   incr moved_buffers
+  set input [$inst findITerm A]
+  set from [driver_location [$input getNet]]
+  lassign [$inst getLocation] new_x new_y
+  if {[llength $from] && [crosses_sram {*}$from $new_x $new_y]} {
+    repeat_clock [$input getNet] {*}$from $input $new_x $new_y move
+    incr repeated_inputs
+  }
 }
-puts "cts: $moved_buffers tree buffers moved to their loads' side of an sram"
+puts "cts: $moved_buffers tree buffers moved to their loads' side of an sram, $repeated_inputs of them with repeaters on their input"
+puts "cts: $repeaters clock repeaters"
 detailed_placement
 improve_placement
 estimate_parasitics -placement
@@ -284,35 +344,57 @@ while {[llength $pending]} {
     }
   }
 }
-# a tap further than sram_tap_reach from the SRAM's clock pin leaves an unbuffered clock wire that
-# the placement estimate times far too early: at global route such a 880 um wire gave the
-# buffer's input a 3.5 ns slew and clocked two SRAMs 1.7 ns late. Within reach, the nearest tap
-# that is early enough serves; if none is, the earliest tap within reach, at a smaller lead.
-set sram_tap_reach [expr {round(250.0 * [$block getDbUnitsPerMicron])}]
+# a tap far from the SRAM's clock pin needs repeaters (an unbuffered 880 um tap wire gave the buffer's
+# input a 3.5 ns slew at global route and clocked two SRAMs 1.7 ns late), each counted at
+# repeater_delay. The nearest tap that is early enough with its repeaters serves; if none is, the
+# one that arrives earliest with them
+set repeater_delay 0.12
+proc tap_arrival {candidate x y} {
+  lassign $candidate net time location
+  set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
+  set hops [expr {max(0, int(ceil(double($distance) / $::repeater_pitch)) - 1)}]
+  list [expr {$time + $hops * $::repeater_delay}] $distance
+}
 proc nearest_candidate {x y latest} {
   set best ""
   set earliest ""
   foreach candidate $::candidates {
-    lassign $candidate net time location
-    set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
-    if {$distance > $::sram_tap_reach} {
-      continue
-    }
+    lassign [tap_arrival $candidate $x $y] time distance
     if {$time <= $latest && ($best eq "" || $distance < $best_distance)} {
       set best $candidate
       set best_distance $distance
     }
-    if {$earliest eq "" || $time < [lindex $earliest 1]} {
+    if {$earliest eq "" || $time < $earliest_time} {
       set earliest $candidate
+      set earliest_time $time
     }
   }
   if {$best eq ""} {
     set best $earliest
   }
   if {$best eq ""} {
-    error "cts: no core_clk tree net within reach of the SRAM clock pin at $x $y"
+    error "cts: no core_clk tree net for the SRAM clock pin at $x $y"
   }
   return $best
+}
+proc tap_sram {inst buffer candidate} {
+  set tag [string map {. _ \\ {} [ {} ] {}} [$inst getName]]
+  if {[info exists ::repeater_cells($tag)]} {
+    foreach cell $::repeater_cells($tag) {
+      set net [[$cell findITerm X] getNet]
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $net
+    }
+    unset ::repeater_cells($tag)
+  }
+  set input [$buffer findITerm A]
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
+  }
+  lassign $candidate net time location
+  $input connect $net
+  lassign [$buffer getLocation] x y
+  repeat_clock $net {*}$location $input $x $y $tag
 }
 foreach inst $srams {
   set x [[[$inst findITerm A_CLK] getBBox] xCenter]
@@ -327,7 +409,7 @@ foreach inst $srams {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   set tap($inst) [nearest_candidate $x $y [expr {$sram_target - 0.3}]]
-  [$buffer findITerm A] connect [lindex $tap($inst) 0]
+  tap_sram $inst $buffer $tap($inst)
   set sram_buffer($inst) $buffer
 }
 
@@ -335,23 +417,28 @@ foreach inst $srams {
 detailed_placement
 foreach round {1 2 3} {
   estimate_parasitics -placement
+  set retapped 0
   foreach inst $srams {
     set late [expr {[arrival [$inst findITerm A_CLK]] - $sram_target}]
     if {$late > 0.1} {
       set x [[[$inst findITerm A_CLK] getBBox] xCenter]
       set y [[[$inst findITerm A_CLK] getBBox] yCenter]
-      set tap($inst) [nearest_candidate $x $y [expr {[lindex $tap($inst) 1] - $late}]]
-      [$sram_buffer($inst) findITerm A] disconnect
-      [$sram_buffer($inst) findITerm A] connect [lindex $tap($inst) 0]
+      set tap($inst) [nearest_candidate $x $y [expr {[lindex [tap_arrival $tap($inst) $x $y] 0] - $late}]]
+      tap_sram $inst $sram_buffer($inst) $tap($inst)
+      set retapped 1
     }
+  }
+  if {$retapped} {
+    detailed_placement
   }
 }
 foreach inst $srams {
   lassign $tap($inst) net time location
   set x [[[$inst findITerm A_CLK] getBBox] xCenter]
   set y [[[$inst findITerm A_CLK] getBBox] yCenter]
-  puts [format "cts: %s taps %s, driver %.1f um away, tap at %.2f ns" [$inst getName] [$net getName] \
-    [expr {(abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)) / $dbu}] $time]
+  puts [format "cts: %s taps %s, driver %.1f um away, tap at %.2f ns, clock pin at %.2f ns, %.2f ahead of the median" \
+    [$inst getName] [$net getName] [expr {(abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)) / $dbu}] $time \
+    [arrival [$inst findITerm A_CLK]] [expr {$sram_target + $sram_lead - [arrival [$inst findITerm A_CLK]]}]]
 }
 foreach round {1 2} {
   estimate_parasitics -placement

@@ -53,10 +53,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 close $channel
 
-# parasitics for the timing report
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef build/flow/6_final.spef
-read_spef build/flow/6_final.spef
+# parasitics for the timing report, and the typical spef
+file rename -force [read_extracted final] build/flow/6_final.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns -max

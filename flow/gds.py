@@ -128,50 +128,46 @@ for name, layer in (("Activ", (1, 0)), ("GatPoly", (5, 0))):
     print(f"gds: {name} {100 * drawn.merged().area() * merged.dbu ** 2 / chip_area:.1f}% of the die with fill")
 
 # metal fill in the core: the kit's fill pattern needs wide gaps, and left Metal2 to Metal5 under the
-# 25% window density between the routes. Squares of 2 um and then 1 um, 0.44 um apart and from any
-# drawn metal (the kit's rules ask 0.42 for both), go on grids at four offsets and stay out of the
-# srams below Metal5 and out of the keep-out. Each shape is sized on its own and candidates are kept
-# by interaction, since merging three million wires and filling the merged region took 20 minutes a
-# layer. Tiles of each layer run in child processes side by side, each 0.22 um clear of its edges
+# 25% window density between the routes. Squares on a grid still left the rows at 22% on Metal2, so the
+# fill follows the free space instead: everything 0.44 um clear of drawn metal (the kit's rules ask
+# 0.42), opened to the 1 um minimum width and cut by a 5 um grid with 0.44 um gaps for the 5 um maximum
+# size. Pieces that the cut leaves narrower or closer than the rules are dropped. The fill stays out of
+# the srams below Metal5 and out of the keep-out. Tiles of each layer run in child processes side by
+# side, each 0.22 um clear of its edges, since merging three million wires at once took 20 minutes a layer
 FILL_TILES = 4
 FILL_JOBS = 14
 
 
-def grid(box, size, pitch, offset):
-    squares = pya.Region()
-    squares.merged_semantics = False
-    y = core_box.bottom + offset[1]
-    while y + size <= box.top:
-        x = core_box.left + offset[0]
-        while x + size <= box.right:
-            if x >= box.left and y >= box.bottom:
-                squares.insert(pya.DBox(x, y, x + size, y + size).to_itype(merged.dbu))
+def grid_cells(box):
+    cells = pya.Region()
+    pitch = 5.0 + 0.44
+    y = core_box.bottom + pitch * int((box.bottom - core_box.bottom) / pitch)
+    while y < box.top:
+        x = core_box.left + pitch * int((box.left - core_box.left) / pitch)
+        while x < box.right:
+            cells.insert(pya.DBox(x, y, x + 5.0, y + 5.0).to_itype(merged.dbu))
             x += pitch
         y += pitch
-    return squares
+    return cells
 
 
 def tile_fill(number, tile, path):
     search = tile.enlarged(2, 2).to_itype(merged.dbu)
     blocked = pya.Region()
-    blocked.merged_semantics = False
     for datatype in (0, 2, 22, 23, 24):
         blocked += pya.Region(merged_top.begin_shapes_rec_touching(merged.layer(number, datatype), search))
     blocked = blocked.sized(um(0.44))
-    blocked.merged_semantics = False
     blocked += fixed & pya.Region(search)
     if number != 67:
         blocked += srams & pya.Region(search)
     inner = tile.enlarged(-0.22, -0.22)
+    free = (pya.Region(inner.to_itype(merged.dbu)) - blocked).sized(-um(0.5)).sized(um(0.5))
+    pieces = (free & grid_cells(inner)).sized(-um(0.5)).sized(um(0.5))
+    bad = pieces.width_check(um(1.0)).polygons(1) + pieces.space_check(um(0.42)).polygons(1)
+    pieces = pieces.not_interacting(bad)
     fill_layout = pya.Layout()
     fill_layout.dbu = merged.dbu
-    shapes = fill_layout.create_cell(TOP).shapes(fill_layout.layer(number, 22))
-    for size in (2.0, 1.0):
-        pitch = size + 0.44
-        for offset in ((0, 0), (pitch / 2, pitch / 2), (pitch / 2, 0), (0, pitch / 2)):
-            squares = grid(inner, size, pitch, offset).not_interacting(blocked)
-            shapes.insert(squares)
-            blocked += squares.sized(um(0.44))
+    fill_layout.create_cell(TOP).shapes(fill_layout.layer(number, 22)).insert(pieces)
     fill_layout.write(path)
 
 

@@ -1,29 +1,24 @@
-# one session a mode: scan shift first, for the reset bypass and the muxed clocks, then the functional
-# mode, which has the last word on the functional paths
+# post-route eco, one session a mode: scan shift first, then the functional mode, which has the last
+# word on the functional paths. The parasitics come from an extraction session of their own, because
+# extraction drops the router's patches from the database that this session writes
 source flow/corners.tcl
+set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
 set mode $::env(REPAIR_MODE)
 set flow_sdc constraints/$mode.sdc
 set clock_tree_built 1
-read_stage build/flow/$::env(REPAIR_INPUT).odb
-
-set block [ord::get_db_block]
-
-# extracted parasitics for every corner
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef build/flow/5_3_repair_$mode.spef
-read_spef build/flow/5_3_repair_$mode.spef
+read_stage $flow_dir/$::env(REPAIR_INPUT).odb
+read_corners $flow_dir/$::env(REPAIR_PARASITICS)
 report_worst_slack -max
 report_worst_slack -min
 
-# where each cell sits and what it is, to find the nets that the repair touches
+set block [ord::get_db_block]
+
+# where each cell sits and what it is, and which pins each net joins, to find the nets that the eco
+# touches
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
 }
-
-# and which pins each net joins: removing a buffer merges two nets whose pins all stay, and the
-# merged wire then has a diagonal jump between the buffer's pins, which stops the router (DRT-1010)
 proc net_pins {net} {
   set names {}
   foreach iterm [$net getITerms] {
@@ -41,17 +36,16 @@ foreach net [$block getNets] {
   }
 }
 
-# decap fills every free site, so it leaves for the repair and comes back after it
+# decap fills every free site, so it leaves for the eco and comes back after it
 remove_fillers
-
-# setup first, then hold with a margin for the difference to sign-off's extraction
 global_route -start_incremental
+
+# sizing and new buffers only: a removed buffer merges two nets, whose old wires then keep a diagonal
+# jump between the buffer's pins, and the router stops on it (DRT-1010)
+set hold_margin 0.05
 repair_design
-repair_timing -setup -repair_tns 100 -verbose
-if {[remove_buffer_chains]} {
-  repair_timing -setup -repair_tns 100 -skip_buffering
-}
-repair_timing -hold -hold_margin 0.06 -verbose
+repair_timing -setup -repair_tns 100 -skip_buffer_removal -skip_gate_cloning -verbose
+repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -verbose
 
 # only new and resized cells move, so that the router keeps every other wire
 set locked {}
@@ -75,11 +69,14 @@ insert_decap -target_cap 10000 -cells {sg13g2_decap_8 0.037 sg13g2_decap_4 0.018
 global_connect
 check_placement -verbose
 
-# the router keeps no wire on a net whose pins moved, changed or are new, or that joins other pins
+# the router keeps no wire on a net whose pins moved, changed or are new
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name] || [dict get $before $name] ne [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
+    if {[string match sg13g2_decap_* [[$inst getMaster] getName]]} {
+      continue
+    }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
@@ -95,18 +92,6 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
-# the router reads back its own off-grid stubs at the SRAM pins as diagonal wires (DRT-1010, 82 of
-# them on a first try), so every net on an SRAM pin is routed again too
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-}
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -114,13 +99,19 @@ dict for {name net} $touched {
   }
 }
 puts "route repair, $mode: [dict size $touched] nets to route again"
-global_route -end_incremental -congestion_report_file build/flow/reports/congestion_route_repair_$mode.rpt
+global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_route_repair_$mode.rpt
 
-set route_options [list -output_drc build/flow/reports/route_repair_drc_$mode.rpt -drc_report_iter_step 10 -verbose 1]
+set route_options [list -output_drc $flow_dir/reports/route_repair_drc_$mode.rpt -drc_report_iter_step 10 -verbose 1]
 detailed_route {*}$route_options
-repair_antennas sg13g2_antennanp -ratio_margin 10
-detailed_route {*}$route_options
-check_antennas -report_file build/flow/reports/route_repair_antennas_$mode.rpt
+
+# diodes until the check finds none, at most three rounds
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  repair_antennas sg13g2_antennanp -ratio_margin 10
+  detailed_route {*}$route_options
+  incr rounds
+}
+check_antennas -report_file $flow_dir/reports/route_repair_antennas_$mode.rpt
 global_connect
 
-write_db build/flow/$::env(REPAIR_OUTPUT).odb
+write_db $flow_dir/$::env(REPAIR_OUTPUT).odb

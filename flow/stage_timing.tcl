@@ -14,13 +14,7 @@ if {[string match 3_* $stage] || [string match 4_* $stage]} {
 } elseif {$stage in {5_1_grt 5_2_decap}} {
   estimate_parasitics -global_routing
 } else {
-  # extract_parasitics alone leaves every net's wire capacitance at zero for the timer, which read
-  # 6_final 4.5 ns more optimistic than sign-off; the parasitics are written out and read back
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  set spef /tmp/doris_timing_${stage}_$mode.spef
-  write_spef $spef
-  read_spef $spef
-  file delete $spef
+  file delete [read_extracted timing_${stage}_$mode]
 }
 
 proc worst {path_delay corner} {

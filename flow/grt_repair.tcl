@@ -1,0 +1,40 @@
+# one session a mode on the global-route estimate: scan shift first (scan_in hold against the
+# tree, the reset bypass, the muxed clocks), then bist, then the functional mode, which has the
+# last word on the functional paths and ends the stage with the antenna diodes
+source flow/corners.tcl
+set mode $::env(REPAIR_MODE)
+set flow_sdc constraints/$mode.sdc
+set clock_tree_built 1
+read_stage build/flow/$::env(REPAIR_INPUT).odb
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# margins for what the estimate misses against extracted parasitics
+set setup_margin 0.15
+set hold_margin 0.10
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+if {[remove_buffer_chains]} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering
+}
+repair_timing -hold -hold_margin $hold_margin -verbose
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file build/flow/reports/congestion_repair_$mode.rpt
+check_placement -verbose
+
+if {$mode eq "func"} {
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+  check_placement -verbose
+  check_antennas -report_file build/flow/reports/global_route_antennas.rpt
+  global_connect
+}
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+write_db build/flow/$::env(REPAIR_OUTPUT).odb
+if {$mode eq "func"} {
+  save_congestion
+}
