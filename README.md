@@ -11,30 +11,30 @@ cells.
 
 ![routed design](runs/figures/final_second_full_pass.png)
 
-The design is **not signed off**. The flow runs from the RTL to a GDS with seal ring and metal
-fill; the second full pass routed with no router violations, and the full `signoff` run on that
-GDS (the second-pass sign-off) is recorded in `runs/2026-12-21-second-full-pass.rst`. It ended
-SIGNOFF FAIL: drc had no pending row during the run, and four pending rows were stale (since
-removed). Every check that failed on it is now listed in `signoff/pending` with its figure and
-cause. Timing is the main
-miss: the GDS carries no repair after routing, because the route repair's incremental routing
-does not work yet (see open items).
+The design is **not signed off**. The last full `signoff` run, on the second full pass's GDS
+(`runs/2026-12-21-second-full-pass.rst`), ended SIGNOFF FAIL, and every check that failed on it
+stands in `signoff/pending` with its figure and cause. The third pass
+(`runs/2026-12-21-third-pass.rst`) carries the fixes of those causes: every BIST collar has its own
+sequencer and clock gate beside its SRAM, setup and hold are repaired at global route in every
+mode, the flow times and extracts as sign-off does, the post-route repair reroutes cleanly, the
+keep-out sits on the manufacturing grid and the metal fill follows the free space. That pass has
+not yet reached a GDS, so no sign-off run has judged these fixes.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock | 120 MHz at the slow corner, hold at every corner | setup -3.93 ns (BIST collar of state SRAM B), hold -1.13 ns slow, -0.77 ns fast; removal -0.41 ns; shift hold -2.96 ns | second-pass sign-off |
-| placed timing | slow-corner WNS no worse than -0.42 ns before routing | +0.07 ns | second full pass, placement |
-| utilization | 52% at placement start | 52.71% (utilization check after global placement) | second full pass, own checks |
+| placed timing | slow-corner WNS no worse than -0.42 ns before routing | +0.04 ns | third pass, placement |
+| utilization | 52% at placement start | 52.0% of the core less the keep-out | third pass, global placement |
 | block processing | at most 4,864 core cycles a block | 4,303 cycles | second-pass sign-off, bench test=workload |
 | loop update | at most 32 cycles from state read to NCO words written | 29 cycles | second-pass sign-off, bench test=workload |
-| size | about 31,000 cells (estimate), NUM_LANES 3 to 5 | 47,402 logic cells at NUM_LANES = 3 | second full pass, placement |
-| scan | six chains balanced within 5% | six chains of 1,470 to 1,471 flops; the shift simulation passes on the final netlist | second full pass, own checks |
-| memory BIST | March C- on all eight SRAMs | passes on the RTL and both netlists (bench, gatesim) | second-pass sign-off |
-| bench quality | coverage 90%, mutants 26 of 30 and 14 of 20 | coverage and mutants pass; survivors 7 and 22 (open items) | second-pass sign-off |
+| size | about 31,000 cells (estimate), NUM_LANES 3 to 5 | 48,737 logic cells at NUM_LANES = 3 (the per-collar BIST sequencers added about 1,300) | third pass, placement |
+| scan | six chains balanced within 5% | six chains of 1,496 and 1,497 flops (8,980 scan flops); the shift simulation passes on the second pass's final netlist | third pass, scan stitch; final-netlist tests on the second pass |
+| memory BIST | March C- on all eight SRAMs | RTL: 5,139 cycles from the synchronized bist_en to bist_done, as specified, with abort and restart checked per cycle (bench); stuck read bits raise bist_fail (extra bench). Second-pass netlist: passes from the pins, and a stuck bit in each of the eight SRAMs raises bist_fail | bench and mutants run on e676bf0; final-netlist tests on the second pass |
+| bench quality | coverage 90%, mutants 26 of 30 and 14 of 20 | mutants 28 of 30 and 20 of 20; coverage 98.6% of lines, 98.2% of branches; two survivors (open items) | signoff --only lock,design,bench,mutants and coverage on 8f261cf |
 | power and IR drop | static drop at most 2% per rail at 1.25 times the workload | power and ir pass; worst drop VDD 4.74 mV (0.40%), VSS 0.27%, fed at the six supply pads | second-pass sign-off |
-| current density | under 70% of the DC limit at 1.25 times the workload | not judged: the own check cannot map 774,642 of the solver's 1,989,970 segments to supply shapes and fails; over the segments it maps, the worst is 38.1% (VDD Metal1) | second-pass own checks |
+| current density | under 70% of the DC limit at 1.25 times the workload | 38.1% (VDD Metal1), every one of the solver's 1,989,970 segments placed on the supply shapes, node-to-node links included | second-pass sign-off's IR data, current-density check of commit d55f3b0 |
 | antenna | no violation | 1 net (ratio 290 against 200) | second-pass sign-off |
 | DRC and density | clean; every 800 um window at least 25% per metal | Metal2 21.06% and Metal3 22.22% in the window that holds the keep-out; 15 nofill corners off grid (open items); the deck also lists 931 pad exits under the recommended 7 um, which sign-off does not count | second-pass sign-off, drc |
 | LVS and routing | clean on the final GDS | LVS passes (SRAMs, pads and bond pads as black boxes); routing passes every item but the ports' top layer (open items) | second-pass sign-off |
@@ -59,47 +59,42 @@ review finding or a failing test.
 
 ## Open items
 
-- Timing (second-pass sign-off): setup -3.93 ns from `u_core.u_mbist.u_collar_state_b`'s
-  `expect_value` to its `fail` flag, with 0.45 to 0.56 pF clock wires in the BIST gated tree
-  and a 484 fF data net; hold -1.13 ns (slow) on BIST collar scan inputs; removal -0.41 ns from
-  the core reset synchronizer to the state B collar; shift hold -2.96 ns from `scan_in[3]` into
-  lane 0. The BIST collars' registers and their gated tree span the die; they need placing by
-  their SRAMs, and the routed design needs its repair.
-- Route repair: the stage's incremental routing in a new session fails (82 DRT-1010 diagonal
-  wires at SRAM pins on the first try, 728,212 violations after the first pass on the second),
-  while the same routed database read into a new session, with the incremental global route
-  opened and closed, or with the decap taken out and put back, routed with no violation at 10%
-  of the first pass. `ROUTE_REPAIR=0` is the default until it works.
-- The flow's routed-stage timing read wire capacitance as zero until commit bcc3c4d (the
-  parasitics are now written out and read back). With that fix the final database reads setup
-  -2.88 ns and hold -0.91 ns at the fast corner, against sign-off's -3.93 and -0.77 ns; sign-off
-  also gives the vias resistance, which the flow does not.
-- Electrical (sign-off): 280 pins over slew and 120 over capacitance at the slow corner; the
-  worst are the scan-out pad input (4.95 ns) and the state port A read register (581 fF).
-- Clocks: clock-pin slew 1,136 ps at 9 registers of state port A's read data (typical corner).
-- Antenna: one net over the rule (ratio 290 against 200) after the flow's one diode round.
-- DRC: the 800 um window at (1200, 1200) um holds the metal-free keep-out (19% of the window) and
-  has 21.06% Metal2 and 22.22% Metal3 against 25%, so the fill beside the keep-out must be
-  denser; 931 pad exits are shorter than the recommended 7 um (Pad.fR); the keep-out's nofill
-  corners at 1,766.016 um are off the 5 nm grid (15 items). Sign-off counts the density and
-  grid items; the pad exits are a recommendation that it does not count.
-- Current density: the project's check cannot map 774,642 of the solver's 1,989,970 segments
-  (682,773 of them diagonal links, up to 88.6 um long) to supply shapes of the final database,
-  so it fails; it was written against test cases of orthogonal wiring. Over the segments it
-  maps, the worst is 38.1% of the DC limit (VDD, Metal1).
-- The routing check reads the 46 signal ports on the bond pads' TopMetal2 as signals above
-  Metal5. A padded die needs its ports there; the limit's top layer is meant for routing, so that
-  item stays pending with this reason.
-- Two mutants survive in the draw over all modules (an unused SRAM read enable, the CORDIC's done
-  flag without its reset); no pin-level test can catch them.
+- Sign-off on the fixes: the causes below are addressed in the flow and the RTL, but no sign-off
+  run has judged them yet. The second-pass figures in `signoff/pending` stand until one does.
+  - Timing (second-pass sign-off): setup -3.93 ns at the state B collar, hold -1.13 ns slow and
+    -0.77 ns fast, removal -0.41 ns, shift hold -2.96 ns. Addressed by the BIST change (e676bf0),
+    the collar fences, propagated clocks in every flow mode, repair at global route in every mode
+    and the post-route repair. The third pass's clock tree stage read setup +0.023 ns and hold
+    +0.022 ns (fast) in func and bist on the placement estimate.
+  - Electrical (280 slew, 120 capacitance pins) and antenna (1 net): left by the missing repair
+    after routing, which now works on a copy of the second pass (0 router violations after the
+    shift round); its diode loop was not seen to finish there.
+  - Clocks: 9 clock pins at 1,136 ps behind a leaf buffer moved across an SRAM. Such a buffer's
+    input wire now gets repeaters.
+  - DRC: the keep-out edge is on the site and row grid, and the fill follows the free space
+    (36.8% Metal2 and 33.3% Metal3 on a test tile, against 22.1% and 23.5%).
+- Global routing of the third pass overflowed. With the collars fenced along all eight pin rows,
+  the fences of the meas and beacon SRAMs take most of the control channel, and the register
+  port's and measurement unit's nets (`host_meas_read_data`, `fe_freq_a`, `fe_freq_b`,
+  `block_cycles_max`) crowd west of the meas SRAM: 3,334 overflows after three rounds at 35%
+  fence density, 3,491 at 60%. A variant without those two fences is being tried.
+- `routing.top_layer` is a `tool:` row: the command counts the 46 signal ports, which a padded die
+  carries on the bond pads' TopMetal2, as routing above Metal5. The project's `signal_layers`
+  check stands in and finds no signal or clock wire or via above Metal5 in the final database.
+- Two mutants survive in the draw over all modules: the sample buffer's read enable of the band
+  not being read (only the unread band's unused read data changes) and the CORDIC's done flag
+  without its reset (a one-cycle pulse that a reset would have to meet exactly). No pin shows
+  them, the bench may not reach inside the design, and the mutants check simulates the flattened
+  design without assertions, so no test that the command counts can catch them.
+- The BIST inside checks (macro-pin watcher, stuck read bits, the `bist_active` check) run in an
+  extra bench, which counts for coverage and mutants but not for the bench check or gatesim.
+  In the mutants check the `bist_active` watcher cannot bind and is skipped with a note.
 - The spare-cell target read literally (every core point) cannot be met beside the beacon SRAM in
   the south-east corner; the check judges every point where a cell can sit.
-- The SRAM clock taps are now kept within 250 um of the SRAM's clock pin; where no early tree net
-  lies in reach, the SRAM leads its registers by less than the plan's 0.5 ns (stateA 0.09 ns,
-  scheduler 0.16, stateB 0.26, meas 0.32).
+- The design is about 48,700 logic cells at NUM_LANES = 3 (third pass, placement), against the
+  plan's estimate of 31,000; the outline was set from the measured area at RTL freeze.
 
-Every failing sign-off check has its row in `signoff/pending`. The record of this pass is
-`runs/2026-12-21-second-full-pass.rst`.
+Every failing sign-off check has its row in `signoff/pending`.
 
 ## Building and testing
 
@@ -122,14 +117,17 @@ the stitched placement.
 | `make place` | synthesis to detailed placement, with the timing report and picture |
 | `make backend` | clock trees, spares, global route, decap, detailed route, route repair, fill, final views, GDS and the keep-out check |
 | `make signoff` | everything above from a clean checkout, then `signoff run signoff/doris.toml` in full, the project's own checks and the netlist tests |
-| `make own_checks` | four-state reset simulation, current density, decap share, spare cells, utilization |
+| `make own_checks` | four-state reset simulation, current density, decap share, spare cells, signal layers (no signal wire above Metal5 but the ports on the bond pads), utilization |
 | `make netlist_tests` | memory BIST (fault-free and with a stuck bit in each SRAM) and scan shift through the six chains, simulated from the pins on the final netlist |
 
 Each synthesis and placement stage is redone when the content of its inputs changes; the
 back-end stages follow their inputs' dates. The back-end stages run on eight threads and detailed
-routing on twelve, and results repeat at those counts. `ROUTE_REPAIR=0`, the default for now,
-fills the routed database without the route repair (`ROUTE_REPAIR=1` runs it), and
-`ROUTE_ITERATIONS` bounds the router's passes for a quick trial layout.
+routing on twelve, and results repeat at those counts. The route repair runs by default
+(`ROUTE_REPAIR=0` fills the routed database without it), and `ROUTE_ITERATIONS` bounds the
+router's passes for a quick trial layout. `make handoff` writes the hand-off views of the final
+database into build/handoff (GDS, LVS netlist, LEF abstract, Liberty and SPEF at three corners,
+SDC per mode, pad list and spare-cell map); the pad list and the spare-cell map are also committed
+in flow/handoff, beside their generators.
 
 | folder | contents |
 |---|---|
