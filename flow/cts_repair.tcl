@@ -7,11 +7,12 @@ set dbu [expr {double([$block getDbUnitsPerMicron])}]
 estimate_parasitics -placement
 
 # repair at both corners, with the port budgets taken from the built tree
-repair_timing -setup -repair_tns 100 -verbose
+# no buffer removal, which took out the shift session's hold buffers at the chain heads
+repair_timing -setup -repair_tns 100 -skip_buffer_removal -verbose
 if {[remove_buffer_chains]} {
-  repair_timing -setup -repair_tns 100 -skip_buffering
+  repair_timing -setup -repair_tns 100 -skip_buffering -skip_buffer_removal
 }
-repair_timing -hold -hold_margin 0.05 -verbose
+repair_timing -hold -hold_margin 0.05 -skip_buffer_removal -verbose
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

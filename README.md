@@ -64,8 +64,10 @@ review finding or a failing test.
   - Timing (second-pass sign-off): setup -3.93 ns at the state B collar, hold -1.13 ns slow and
     -0.77 ns fast, removal -0.41 ns, shift hold -2.96 ns. Addressed by the BIST change (e676bf0),
     the collar fences, propagated clocks in every flow mode, repair at global route in every mode
-    and the post-route repair. The third pass's clock tree stage read setup +0.023 ns and hold
-    +0.022 ns (fast) in func and bist on the placement estimate.
+    and the post-route repair. At the third pass's spares stage (placement estimate) func and bist
+    read setup -0.150 ns (8 endpoints) and hold +0.026 ns at the fast corner; shift read hold
+    -2.0 ns at five chain heads, because the functional session's setup repair had removed the
+    shift session's hold buffers there as useless. Every repair now runs without buffer removal.
   - Electrical (280 slew, 120 capacitance pins) and antenna (1 net): left by the missing repair
     after routing, which now works on a copy of the second pass (0 router violations after the
     shift round); its diode loop was not seen to finish there.
