@@ -107,6 +107,15 @@ slack in that clock's group; "overall" includes the ``spi_cs_n`` crossing (revie
      - 0 router violations; LVS and routing pass (but the ports' top layer); DRC: density in the keep-out window and 15 off-grid nofill corners; SIGNOFF FAIL
      - 3.08
      - second-full-pass
+   * - per-collar BIST, collar fences at 35%, propagated clocks in every flow mode
+     - global route (overflow, stopped)
+     - +0.04 / +0.04 (placement); -0.150 func at spares
+     - -0.29 func at spares
+     - +0.026 fast func; shift -2.01 slow at five chain heads (spares)
+     - 3,334 after three rounds (probe)
+     - not run
+     - 3.08
+     - third-pass
    * - second-pass final netlist, memory BIST and scan shift from the pins
      - zero-delay simulation of the final netlist: BIST passes in 5,129 cycles, 8 of 8 stuck bits raise bist_fail; six chains shift their length
      - not timed
