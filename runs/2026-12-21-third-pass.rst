@@ -100,6 +100,15 @@ Every collar keeps its own registers: the synthesized netlist has each collar's 
 bench passes on the new RTL (15 of 15 items) with 5,139 cycles from the synchronized ``bist_en``
 to ``bist_done``.
 
+The memory BIST from the pins on the synthesized netlist of this RTL (``netlist_bist.py
+--netlist build/flow/1_synth.v`` with four stuck bits, zero-delay Icarus with the kit's models)::
+
+   netlist_bist: u_state_port_a.u_sram word 255 bit 63 stuck at 1: bist_fail high from cycle 780, bist_done after 5140 cycles, STATUS 00000060; fault-free check reads FAIL (bist_fail 1 at the end, first high at cycle 780)
+   netlist_bist: u_scheduler.u_sram word 511 bit 31 stuck at 0: bist_fail high from cycle 2575, bist_done after 5140 cycles, STATUS 00000060; fault-free check reads FAIL (bist_fail 1 at the end, first high at cycle 2575)
+   PASS netlist_bist: 1_synth.v, 8 SRAMs pass March C- in 5140 cycles, and 4 of 4 stuck-bit runs raise bist_fail
+
+The final-netlist runs of ``make netlist_tests`` wait for this pass's final netlist.
+
 Placement and the collar fences
 -------------------------------
 
