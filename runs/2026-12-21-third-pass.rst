@@ -202,8 +202,15 @@ the same.
 .. image:: figures/grt_congestion_third_pass.png
    :width: 500
 
-A variant without the meas and beacon fences reached global routing in a second work tree;
-its global route was stopped by mistake together with this one, and was started again.
+A variant without the meas and beacon fences (the other six kept) ran from the fences to global
+routing in a second work tree. Its first global route was stopped by mistake together with this
+one; started again, it also ran through a first series of 50 overflow rounds and began a second
+one, so those two fences are not the whole cause. Without them the CI floorplan check fails that
+variant (meas collar cells up to 124.8 um and beacon collar cells up to 80.8 um from their pin
+rows, against 60 um). Other changes since the second pass that add routing demand in that area
+are the 1,300 cells of the per-collar sequencers, the 679 hold buffers that the shift session now
+adds with propagated clocks, and the placement that the new netlist gave; the congestion has not
+been taken apart further.
 
 Not run in this pass
 --------------------
