@@ -374,20 +374,23 @@ BIST runs March C- on all eight SRAMs in parallel, at the func clocks, and repor
      - Raise ``bist_en`` and keep it high for the whole test. While it is high the host's accesses
        to the memories are refused with STATUS.ERROR, and register accesses work.
    * - 3
-     - Wait for ``bist_done`` high. The test takes ten operations per word, 5,120 cycles
-       (42.7 us) for the 512-word macros. The final netlist raised ``bist_done`` 5,129 cycles
-       after the edge on ``bist_en`` (final-netlist tests).
+     - Wait for ``bist_done`` high. The test takes ten operations per word, and ``bist_done``
+       rises 5,139 core cycles (42.8 us) after ``bist_en`` is seen through its synchronizer,
+       5,140 to 5,141 cycles after the edge on the pin (bench, and the third pass's synthesized
+       netlist). The second pass's netlist, from before the collars had their own sequencers,
+       took 5,129 (final-netlist tests).
    * - 4
      - Read ``bist_fail`` while ``bist_done`` is high: low is a pass. STATUS.BIST_DONE and
        STATUS.BIST_FAIL follow the pins.
    * - 5
-     - Lower ``bist_en``. ``bist_done`` falls.
+     - Lower ``bist_en``. ``bist_done`` and ``bist_fail`` fall on the core cycle after the
+       synchronizer sees it, and the memories stay busy for four core cycles more.
    * - 6
      - Clear TRACK_RESET with SCHED_EN clear. Memory contents are undefined after BIST, so the
        beacon table must be written again before SCHED_EN is set, and a channel's records before
        the channel is enabled. The memories accept host accesses again once TRACK_RESET is clear.
 
-A tester should allow a time-out well beyond the 5,129 cycles. The final-netlist tests give up
+A tester should allow a time-out well beyond the 5,141 cycles. The final-netlist tests give up
 after 20,480 cycles.
 
 Process monitor keep-out
