@@ -87,6 +87,21 @@ connect_by_abutment
 place_bondpad -bond bondpad_70x70 [get_cells -filter "ref_name =~ sg13g2_IOPad*"] -offset [list 5.0 -70.0]
 remove_io_rows
 
+# a buffer at each output pad's core-side input, on the core edge facing the pad, so that no core
+# register drives a pad across the core margin (a scan-out pad input had a 4.95 ns slew)
+set output_buffers 0
+set pad_dbu [expr {double([$block getDbUnitsPerMicron])}]
+foreach pad [get_cells -filter "ref_name =~ sg13g2_IOPadOut*"] {
+  set inst [$block findInst [get_full_name $pad]]
+  set box [$inst getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2.0 / $pad_dbu, $core_low + 5.0), $core_high - 5.0)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2.0 / $pad_dbu, $core_low + 5.0), $core_high - 5.0)}]
+  incr output_buffers
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins [get_full_name $pad]/c2p] -location [list $x $y] \
+    -buffer_name output_buffer_$output_buffers -net_name output_buffer_net_$output_buffers
+}
+puts "floorplan: $output_buffers output pads buffered"
+
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isPad] && [$inst getPlacementStatus] ne "FIRM"} {
     $inst setPlacementStatus FIRM

@@ -212,6 +212,15 @@ are the 1,300 cells of the per-collar sequencers, the 679 hold buffers that the 
 adds with propagated clocks, and the placement that the new netlist gave; the congestion has not
 been taken apart further.
 
+Output pad buffers
+------------------
+
+Each of the ten output pads now takes its core-side input from a sg13g2_buf_8 on the core edge
+facing it (``floorplan: 10 output pads buffered``), which drives the pad alone; the second pass
+had a 4.95 ns slew at the scan_out 1 pad's input. Placed again with it: ``worst slack max 0.16``,
+48,737 logic cells, and the CI floorplan check passes (and fails on its three bad inputs). This
+placement was not taken further.
+
 Not run in this pass
 --------------------
 
