@@ -208,9 +208,11 @@ one; started again, it also ran through a first series of 50 overflow rounds and
 one, so those two fences are not the whole cause. Without them the CI floorplan check fails that
 variant (meas collar cells up to 124.8 um and beacon collar cells up to 80.8 um from their pin
 rows, against 60 um). Other changes since the second pass that add routing demand in that area
-are the 1,300 cells of the per-collar sequencers, the 679 hold buffers that the shift session now
-adds with propagated clocks, and the placement that the new netlist gave; the congestion has not
-been taken apart further.
+are the 1,300 cells of the per-collar sequencers, the hold buffers that the shift session now adds
+with propagated clocks, and the placement that the new netlist gave. A three-round probe on the
+same spares database with all 677 hold buffers taken out (``remove_buffers`` on every ``hold*``
+cell) still gave 3,287 overflows (800, 718, 1,290 and 479 on Metal2 to Metal5) against 3,334, so
+the hold buffers are not the cause either. The congestion has not been taken apart further.
 
 Output pad buffers
 ------------------

@@ -81,7 +81,8 @@ review finding or a failing test.
   `block_cycles_max`) crowd west of the meas SRAM: 3,334 overflows after three rounds at 35%
   fence density, 3,491 at 60%. A variant without those two fences also failed to converge in
   its first 50 rounds, and without them the meas and beacon collars lie up to 124.8 and 80.8 um
-  from their pin rows, beyond the 60 um bar, so the cause is not yet found.
+  from their pin rows, beyond the 60 um bar; taking out all 677 hold buffers left 3,287
+  overflows. The cause is not yet found.
 - `routing.top_layer` is a `tool:` row: the command counts the 46 signal ports, which a padded die
   carries on the bond pads' TopMetal2, as routing above Metal5. The project's `signal_layers`
   check stands in and finds no signal or clock wire or via above Metal5 in the final database.
