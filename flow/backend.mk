@@ -8,7 +8,7 @@ BACKEND_SETTINGS = flow/settings.tcl flow/common.tcl flow/corners.tcl $(CONSTRAI
 TIMING_MODES = func shift bist
 KLAYOUT = QT_QPA_PLATFORM=offscreen klayout
 
-.PHONY: cts spares global_route decap detail_route route_repair fill final gds backend check_keepout final_picture
+.PHONY: cts spares global_route decap detail_route route_repair eco fill final gds backend check_keepout final_picture
 
 # setup at slow and hold at both corners in every mode, after each stage
 $(FLOW)/reports/timing_%_func.rpt: $(FLOW)/%.odb flow/stage_timing.tcl $(BACKEND_SETTINGS)
@@ -73,9 +73,22 @@ $(FLOW)/5_3_repair.odb: $(FLOW)/5_3_repair_shift_slow.spef flow/route_repair.tcl
 	  $(ROUTE_OPENROAD) flow/route_repair.tcl 2>&1 | tee $(LOGS)/5_3_repair.log
 .PRECIOUS: $(FLOW)/%_slow.spef
 
-# ROUTE_REPAIR=0 fills the routed database as it is, and ROUTE_REPAIR=shift after the shift round alone
+# the same script once more on the route repair's extracted result, the functional mode first and
+# scan shift last, whose own repairs (the reset tree, hold at the chain heads and the serial inputs)
+# leave the functional paths alone; the func round before had undone 0.07 ns of shift hold. A round
+# that finds nothing to change routes nothing
+eco: $(FLOW)/5_3_eco_shift.odb $(FLOW)/reports/timing_5_3_eco_func_func.rpt $(FLOW)/reports/timing_5_3_eco_shift_func.rpt
+$(FLOW)/5_3_eco_func.odb: $(FLOW)/5_3_repair_slow.spef flow/route_repair.tcl
+	REPAIR_MODE=func REPAIR_INPUT=5_3_repair REPAIR_PARASITICS=5_3_repair REPAIR_OUTPUT=5_3_eco_func \
+	  $(ROUTE_OPENROAD) flow/route_repair.tcl 2>&1 | tee $(LOGS)/5_3_eco_func.log
+$(FLOW)/5_3_eco_shift.odb: $(FLOW)/5_3_eco_func_slow.spef flow/route_repair.tcl
+	REPAIR_MODE=shift REPAIR_INPUT=5_3_eco_func REPAIR_PARASITICS=5_3_eco_func REPAIR_OUTPUT=5_3_eco_shift \
+	  $(ROUTE_OPENROAD) flow/route_repair.tcl 2>&1 | tee $(LOGS)/5_3_eco_shift.log
+
+# ROUTE_REPAIR=0 fills the routed database as it is, ROUTE_REPAIR=shift after the shift round alone
+# and ROUTE_REPAIR=repair after both route repair rounds without the eco
 ROUTE_REPAIR ?= 1
-FILL_INPUT = $(if $(filter 1,$(ROUTE_REPAIR)),5_3_repair,$(if $(filter shift,$(ROUTE_REPAIR)),5_3_repair_shift,5_3_route))
+FILL_INPUT = $(if $(filter 1,$(ROUTE_REPAIR)),5_3_eco_shift,$(if $(filter repair,$(ROUTE_REPAIR)),5_3_repair,$(if $(filter shift,$(ROUTE_REPAIR)),5_3_repair_shift,5_3_route)))
 fill: $(FLOW)/5_4_fill.odb
 $(FLOW)/5_4_fill.odb: $(FLOW)/$(FILL_INPUT).odb flow/fill.tcl
 	FILL_INPUT=$(FILL_INPUT) $(BACKEND_OPENROAD) flow/fill.tcl 2>&1 | tee $(LOGS)/5_4_fill.log
@@ -102,7 +115,7 @@ check_keepout: $(FLOW)/6_final.gds $(FLOW)/6_final.def flow/keepout.py
 	  -rd bad_file=$(FLOW)/keepout_metal3.gds -r flow/keepout.py
 	! $(KLAYOUT) -zz -rd gds_file=$(FLOW)/keepout_metal3.gds -rd def_file=$(FLOW)/6_final.def -r flow/keepout.py
 
-backend: cts spares global_route decap detail_route $(if $(filter 1,$(ROUTE_REPAIR)),route_repair) fill final gds final_picture
+backend: cts spares global_route decap detail_route $(if $(filter 1 repair,$(ROUTE_REPAIR)),route_repair) $(if $(filter 1,$(ROUTE_REPAIR)),eco) fill final gds final_picture
 
 # hand-off views from the final database, each in a session of its own on one thread and at most
 # four side by side; the pad list and the spare-cell map are committed beside their scripts

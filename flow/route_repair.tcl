@@ -40,12 +40,106 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 
+# the nets that the eco changes or adds take an estimate, and the others keep their extracted
+# parasitics. Left unset, repair_design ran on wire load models (EST-0027): its new buffers' nets had
+# no wire at all, so a buf_1 went onto 248 fF of the reset tree and the repaired SRAM inputs kept
+# slews of 1.6 ns once routed. repair_design takes the placement estimate (Steiner trees at the kit's
+# layer averages), since on the incremental global route it stopped on a net whose guides the
+# earlier rounds had left incomplete (RSZ-0074); repair_timing takes the incremental global route
+est::set_parasitics_src placement
+
+# the tree builder left two gated collar clocks with a root buffer driving 16 buffers, against the
+# kit's fanout limit of 8, and repair_design leaves clock nets alone: each such buffer gets twins of
+# its own master beside it, on the same input net, and the loads are shared out by position
+proc split_clock_fanout {limit} {
+  set block [ord::get_db_block]
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+        set location [[$iterm getInst] getLocation]
+        lappend loads [list [lindex $location 0] [lindex $location 1] $iterm]
+      }
+    }
+    if {[llength $loads] <= $limit || $driver eq ""} {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {![string match sg13g2_buf_* [$master getName]]} {
+      error "split_clock_fanout: [$net getName] has [llength $loads] loads behind [$inst getName] ([$master getName]), not a buffer"
+    }
+    set input [[$inst findITerm A] getNet]
+    set groups [expr {([llength $loads] + $limit - 1) / $limit}]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    set loads [lsort -integer -index 0 $loads]
+    for {set group 1} {$group < $groups} {incr group} {
+      set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+      set x 0
+      set y 0
+      foreach member $members {
+        incr x [lindex $member 0]
+        incr y [lindex $member 1]
+      }
+      set name "[$inst getName]_split$group"
+      set twin [odb::dbInst_create $block $master $name]
+      $twin setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+      $twin setPlacementStatus PLACED
+      set twin_net [odb::dbNet_create $block "[$net getName]_split$group"]
+      $twin_net setSigType CLOCK
+      if {[$net getNonDefaultRule] ne "NULL"} {
+        $twin_net setNonDefaultRule [$net getNonDefaultRule]
+      }
+      [$twin findITerm A] connect $input
+      [$twin findITerm X] connect $twin_net
+      foreach member $members {
+        set iterm [lindex $member 2]
+        $iterm disconnect
+        $iterm connect $twin_net
+      }
+      puts "split_clock_fanout: [$net getName], [llength $members] of [llength $loads] loads onto $name"
+      incr split
+    }
+    foreach {kind drive} [list input $input output $net] {
+      set count 0
+      foreach iterm [$drive getITerms] {
+        if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+          incr count
+        }
+      }
+      if {$kind eq "input" && $count > $limit} {
+        error "split_clock_fanout: [$input getName] now drives $count loads"
+      }
+    }
+  }
+  puts "split_clock_fanout: $split twin buffers"
+}
+split_clock_fanout 8
+
 # sizing and new buffers only: a removed buffer merges two nets, whose old wires then keep a diagonal
-# jump between the buffer's pins, and the router stops on it (DRT-1010)
+# jump between the buffer's pins, and the router stops on it (DRT-1010). The electrical repair keeps
+# 20% off the limits for what the placement estimate of a rerouted net misses
+set setup_margin 0.03
 set hold_margin 0.05
-repair_design
-repair_timing -setup -repair_tns 100 -skip_buffer_removal -skip_gate_cloning -verbose
+repair_design -slew_margin 20 -cap_margin 20
+source flow/size_up.tcl
+size_up_drivers 0.2 $dont_use_cells
+est::set_parasitics_src detailed_routing
+# setup by sizing and pin swaps alone: its buffering moves build their trees from the global route
+# and stopped on a two-pin net inside one gcell (RSZ-0074)
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -skip_gate_cloning \
+  -skip_buffering -verbose
 repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -verbose
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # only new and resized cells move, so that the router keeps every other wire
 set locked {}
@@ -98,20 +192,25 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-puts "route repair, $mode: [dict size $touched] nets to route again"
-global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_route_repair_$mode.rpt
+set tag [file tail $::env(REPAIR_OUTPUT)]
+puts "route repair, $tag ($mode): [dict size $touched] nets to route again"
+global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_$tag.rpt
 
-set route_options [list -output_drc $flow_dir/reports/route_repair_drc_$mode.rpt -drc_report_iter_step 10 -verbose 1]
-detailed_route {*}$route_options
+# each detailed route reruns the router's passes over the whole die (about 20 minutes), so a round
+# that changed nothing routes nothing, and the diodes take a wider margin to settle in one round
+set route_options [list -output_drc $flow_dir/reports/route_drc_$tag.rpt -drc_report_iter_step 10 -verbose 1]
+if {[dict size $touched] > 0} {
+  detailed_route {*}$route_options
+}
 
 # diodes until the check finds none, at most three rounds
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
-  repair_antennas sg13g2_antennanp -ratio_margin 10
+  repair_antennas sg13g2_antennanp -ratio_margin 30
   detailed_route {*}$route_options
   incr rounds
 }
-check_antennas -report_file $flow_dir/reports/route_repair_antennas_$mode.rpt
+check_antennas -report_file $flow_dir/reports/antennas_$tag.rpt
 global_connect
 
 write_db $flow_dir/$::env(REPAIR_OUTPUT).odb
