@@ -133,19 +133,25 @@ for name, layer in (("Activ", (1, 0)), ("GatPoly", (5, 0))):
 # 0.42), opened to the 1 um minimum width and cut by a 5 um grid with 0.44 um gaps for the 5 um maximum
 # size. Pieces that the cut leaves narrower or closer than the rules are dropped. The fill stays out of
 # the srams below Metal5 and out of the keep-out. Tiles of each layer run in child processes side by
-# side, each 0.22 um clear of its edges, since merging three million wires at once took 20 minutes a layer
+# side, each 0.22 um clear of its edges, since merging three million wires at once took 20 minutes a layer.
+# The kit's rules also bound density from above (60% over the chip, 75% in any 800 um window): filling
+# all free space put 68% of fill into core windows on Metal5, over the srams, and 63% on the chip. So
+# each tile fills up to FILL_TARGET of its area with its own drawn metal counted, and the squares shrink
+# about their grid cells' centres (down to the 1 um minimum width) until the fill meets that target
 FILL_TILES = 4
 FILL_JOBS = 14
+FILL_TARGET = 0.45
 
 
-def grid_cells(box):
+def grid_cells(box, size=5.0):
     cells = pya.Region()
     pitch = 5.0 + 0.44
+    inset = (5.0 - size) / 2
     y = core_box.bottom + pitch * int((box.bottom - core_box.bottom) / pitch)
     while y < box.top:
         x = core_box.left + pitch * int((box.left - core_box.left) / pitch)
         while x < box.right:
-            cells.insert(pya.DBox(x, y, x + 5.0, y + 5.0).to_itype(merged.dbu))
+            cells.insert(pya.DBox(x + inset, y + inset, x + inset + size, y + inset + size).to_itype(merged.dbu))
             x += pitch
         y += pitch
     return cells
@@ -161,10 +167,28 @@ def tile_fill(number, tile, path):
     if number != 67:
         blocked += srams & pya.Region(search)
     inner = tile.enlarged(-0.22, -0.22)
-    free = (pya.Region(inner.to_itype(merged.dbu)) - blocked).sized(-um(0.5)).sized(um(0.5))
-    pieces = (free & grid_cells(inner)).sized(-um(0.5)).sized(um(0.5))
-    bad = pieces.width_check(um(1.0)).polygons(1) + pieces.space_check(um(0.42)).polygons(1)
-    pieces = pieces.not_interacting(bad)
+    inner_region = pya.Region(inner.to_itype(merged.dbu))
+    free = (inner_region - blocked).sized(-um(0.5)).sized(um(0.5))
+    drawn = pya.Region(merged_top.begin_shapes_rec_touching(merged.layer(number, 0), search)) & inner_region
+    wanted = FILL_TARGET * inner_region.area() - drawn.merged().area()
+
+    def cut(size):
+        pieces = (free & grid_cells(inner, size)).sized(-um(0.5)).sized(um(0.5))
+        bad = pieces.width_check(um(1.0)).polygons(1) + pieces.space_check(um(0.42)).polygons(1)
+        return pieces.not_interacting(bad)
+
+    size = 5.0
+    pieces = cut(size)
+    for _ in range(3):
+        if wanted <= 0:
+            pieces = pya.Region()
+            break
+        if pieces.area() <= 1.05 * wanted or size <= 1.0:
+            break
+        size = max(1.0, round(size * (wanted / pieces.area()) ** 0.5, 2))
+        pieces = cut(size)
+    print(f"gds: {number}/22 tile {inner}: drawn {drawn.merged().area() / inner_region.area():.3f}, "
+          f"fill {pieces.area() / inner_region.area():.3f} in {size} um squares")
     fill_layout = pya.Layout()
     fill_layout.dbu = merged.dbu
     fill_layout.create_cell(TOP).shapes(fill_layout.layer(number, 22)).insert(pieces)
