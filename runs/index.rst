@@ -134,6 +134,15 @@ slack in that clock's group; "overall" includes the ``spi_cs_n`` crossing (revie
      - 0 router violations; 1 antenna net; 41 slew, 49 capacitance, 2 fanout pins; clocks pass
      - 3.08
      - fourth-pass
+   * - eco rounds (func, then shift) on the fourth pass's repaired database; driver sizing on extracted parasitics; fill capped at 45% a tile
+     - GDS, full sign-off (SIGNOFF OPEN: slack, routing top_layer)
+     - -0.12 / -0.549 (func and bist setup, spi_mosi; sign-off, extracted); shift recovery +0.123 (flow)
+     - -1.478 (func setup, sign-off)
+     - met in every mode at every corner (sign-off)
+     - 0 (incremental)
+     - 0 router violations; drc, antenna, electrical and clocks pass
+     - 3.08
+     - eco-pass
 
 Other records: trial synthesis and the lane count (trial-synthesis), and the bench, mutants and
 coverage on the RTL (function-checks).

@@ -9,43 +9,41 @@ input. A host reaches the registers and memories over SPI. The chip is one flat 
 `doris_chip`, with a 72-site pad ring on a 2.48 mm die, eight SRAM macros and about 47,400 logic
 cells.
 
-![routed design](runs/figures/final_fourth_pass.png)
+![routed design](runs/figures/final_eco_pass.png)
 
-The design is **not signed off**. The fourth pass (`runs/2026-12-22-fourth-pass.rst`) is the
-latest layout: every BIST collar has its own sequencer and clock gate in a fence by its SRAM, the
-sample block and the meas SRAM were moved so that global routing converges, setup and hold are
-repaired at global route in every mode and after routing in scan shift, and the flow times and
-extracts as sign-off does. Its sign-off run (`signoff run --only` for every check but drc, and drc
-in a run of its own) leaves the misses that `signoff/pending` lists: setup -0.736 ns in func and
-bist, recovery -1.022 ns on the reset bypass in shift, 41 slew, 49 capacitance and 2 fanout pins,
-one antenna net and Metal5 over its maximum density; the run without drc ends SIGNOFF FAIL only because the clocks row of `signoff/pending` had
-nothing left to hold, and that row is now gone. Hold passes in every mode at both corners, and so
-do the clock checks, LVS, power and IR.
+The design is **not signed off**. The latest layout is the eco pass
+(`runs/2026-12-22-eco-pass.rst`): the fourth pass's routed database with two post-route eco rounds
+(func, then scan shift) and a metal fill capped at 45% a tile. Its full sign-off run (`signoff run
+signoff/doris.toml --record`, commit 637707a) ends SIGNOFF OPEN: 27 checks pass, drc, lvs,
+antenna, electrical, clocks, hold in every mode at every corner, power and IR among them. Two
+checks stay open, both listed in `signoff/pending`: func and bist setup at -0.549 ns on the
+`spi_mosi` input (6 endpoints, 1.478 ns in all), and the `routing.top_layer` item, a `tool:` row.
+Release 1.0 is not made (see the open items).
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 120 MHz at the slow corner, hold at every corner | setup -0.736 ns in func and bist (42 endpoints, pass sequencer to measurement unit); recovery -1.022 ns in shift (rst_n bypass, 67 endpoints); hold met in every mode at both corners | fourth-pass sign-off (slack) |
-| electrical | Liberty and SDC limits on slew, capacitance and fanout at every corner | 41 pins over slew (worst stateA A_DIN[18] 1.913 ns against 0.595), 49 over capacitance (391.9 fF against 300), 2 collar clock roots at fanout 16 against 8, all at the slow corner | fourth-pass sign-off (electrical) |
-| clock trees | clock-pin slew within the bar, SRAMs clocked about 0.5 ns early | clocks pass; SRAM clock leads 0.53 to 0.61 ns | fourth-pass sign-off (clocks); fourth pass, clock tree |
+| core clock | 120 MHz at the slow corner, hold at every corner | setup -0.549 ns in func and bist (6 endpoints, 1.478 ns in all: spi_mosi into the SPI slave's command and address registers, and three core paths at -0.04 to -0.12 ns); shift setup and recovery met; hold met in every mode at every corner | eco-pass sign-off (slack) |
+| electrical | Liberty and SDC limits on slew, capacitance and fanout at every corner | met at every corner | eco-pass sign-off (electrical) |
+| clock trees | clock-pin slew within the bar, SRAMs clocked about 0.5 ns early | clocks pass; SRAM clock leads 0.53 to 0.61 ns (fourth pass, before the eco's twin roots on two collar clocks) | eco-pass sign-off (clocks); fourth pass, clock tree |
 | placed timing | slow-corner WNS no worse than -0.42 ns before routing | +0.20 ns | fourth pass, placement |
 | utilization | 52% at placement start | 52.0% of the core less the keep-out | fourth pass, global placement |
 | block processing | at most 4,864 core cycles a block | 4,303 cycles | fourth-pass sign-off, bench test=workload |
 | loop update | at most 32 cycles from state read to NCO words written | 29 cycles | fourth-pass sign-off, bench test=workload |
 | size | about 31,000 cells (estimate), NUM_LANES 3 to 5 | 48,737 logic cells at NUM_LANES = 3; by unit in the specification (52,453 with the hierarchy kept) | fourth pass, placement; scripts/size/unit_cells.sh |
-| scan | six chains balanced within 5% | six chains of 1,496 and 1,497 flops (8,980 scan flops); the shift simulation passes on the final netlist | fourth pass, scan stitch and final-netlist tests |
-| memory BIST | March C- on all eight SRAMs | RTL: 5,139 cycles from the synchronized bist_en to bist_done, as specified, with abort and restart checked per cycle (bench); stuck read bits raise bist_fail (extra bench). Final netlist: passes from the pins in 5,140 cycles, and a stuck bit in each of the eight SRAMs raises bist_fail | bench on e676bf0; final-netlist tests on the fourth pass |
-| bench quality | coverage 90%, mutants 26 of 30 and 14 of 20 | mutants 28 of 30 and 20 of 20; coverage 98.6% of lines, 98.2% of branches; two survivors (open items); gatesim 20 of 20 | fourth-pass sign-off (bench, coverage, mutants, gatesim) |
-| power and IR drop | static drop at most 2% per rail at 1.25 times the workload | power and ir pass; worst drop VDD 4.23 mV (0.35%), VSS 3.06 mV (0.25%), fed at the six supply pads | fourth-pass sign-off (power, ir) |
-| current density | under 70% of the DC limit at 1.25 times the workload | 29.9% (VSS Metal1), every one of the solver's 1,990,519 segments placed on the supply shapes, node-to-node links included | fourth-pass sign-off's IR data, own current-density check |
-| antenna | no violation | 1 net (net24195 into stateB A_DIN[13], ratio 586.5 against 200) | fourth-pass sign-off (antenna) |
-| DRC and density | clean; every 800 um window at least 25% per metal, Metal5 at most 60% global and 75% a window | the minimum densities pass, the keep-out's nofill is on grid; Metal5 is over its maximum (M5.k global, M5Fil.k in the window at 800, 800) because the fill has no upper bound there; 931 pad-exit markers inside black boxes are not counted | fourth-pass sign-off (drc, run of its own) |
-| LVS and routing | clean on the final GDS | LVS passes (SRAMs, pads and bond pads as black boxes); routing passes every item but the ports' top layer (open items) | fourth-pass sign-off (lvs, routing) |
-| keep-out | no Metal1 to Metal5 in the process monitor's keep-out | no shape (and the check fails on a copy with a Metal3 box there) | fourth pass, keep-out check |
-| decap | in all free row space, at least 4% of placed cell area | 82.54% of placed cell area | fourth pass, own checks |
-| spare cells | about 2% of instances, a cluster within 150 um of every core point | 2.02%, every cell site within 126.8 um (points inside SRAMs up to 259.7 um) | fourth pass, own checks |
-| router | no violation after detailed routing | 0 after the ninth pass and after each diode round; 0 after the route repair's shift round | fourth pass, detailed route and route repair |
+| scan | six chains balanced within 5% | six chains of 1,496 and 1,497 flops (8,980 scan flops); the shift simulation passes on the final netlist | fourth pass, scan stitch; eco pass, final-netlist tests |
+| memory BIST | March C- on all eight SRAMs | RTL: 5,139 cycles from the synchronized bist_en to bist_done, as specified, with abort and restart checked per cycle (bench); stuck read bits raise bist_fail (extra bench). Final netlist: passes from the pins in 5,140 cycles, and a stuck bit in each of the eight SRAMs raises bist_fail | bench on e676bf0; final-netlist tests on the eco pass |
+| bench quality | coverage 90%, mutants 26 of 30 and 14 of 20 | mutants pass (survivors 7 and 21 in the draw over all modules, open items); coverage 98.6% of lines, 98.2% of branches; gatesim 20 of 20 | eco-pass sign-off (bench, coverage, mutants, gatesim) |
+| power and IR drop | static drop at most 2% per rail at 1.25 times the workload | power 46.449 mW; ir passes, fed at the six supply pads | eco-pass sign-off (power, ir) |
+| current density | under 70% of the DC limit at 1.25 times the workload | 29.9% (VSS Metal1), every one of the solver's 1,990,770 segments placed on the supply shapes, node-to-node links included | eco-pass sign-off's IR data, own current-density check |
+| antenna | no violation | none | eco-pass sign-off (antenna) |
+| DRC and density | clean; every 800 um window at least 25% per metal, Metal5 at most 60% global and 75% a window | drc passes; global Metal2 to Metal5 44.7% to 53.4% with the capped fill; 931 pad-exit markers inside black boxes are not counted | eco-pass sign-off (drc); densities from the drc run of its own on the fourth pass's func-round GDS with the same fill |
+| LVS and routing | clean on the final GDS | LVS passes (SRAMs, pads and bond pads as black boxes); routing passes every item but the ports' top layer (a `tool:` row) | eco-pass sign-off (lvs, routing) |
+| keep-out | no Metal1 to Metal5 in the process monitor's keep-out | no shape (and the check fails on a copy with a Metal3 box there) | eco pass, keep-out check |
+| decap | in all free row space, at least 4% of placed cell area | 82.28% of placed cell area | eco pass, own checks |
+| spare cells | about 2% of instances, a cluster within 150 um of every core point | 2.02%, every cell site within 126.8 um (points inside SRAMs up to 259.7 um) | eco pass, own checks |
+| router | no violation after detailed routing | 0 after the ninth pass, after each diode round, and after each eco round | fourth pass; eco pass |
 
 The runs are recorded in `runs/`, and `runs/index.rst` has the table of flow runs.
 
@@ -63,31 +61,20 @@ review finding or a failing test.
 
 ## Open items
 
-- Func and bist setup, -0.736 ns at 42 endpoints (fourth-pass sign-off), on paths into the
-  measurement unit, the register port's response data and the loop update's code frequency. The
-  route repair's func round, which repairs them, was not part of the signed-off GDS: the shift
-  round alone took 1 h 45 min. The func round ran afterwards, and a timing-only sign-off run
-  (slack, clocks, electrical, antenna and the constraint checks) on its GDS read func setup
-  -0.104 ns at one endpoint, no antenna violation, shift hold -0.023 ns at `spi_mosi`, the same
-  shift recovery, and 32 slew, 47 capacitance and 2 fanout pins. That GDS has had no drc, lvs or
-  other layout check. The default flow runs both rounds.
-- Shift recovery, -1.022 ns on the `rst_n` bypass into the state ports' read registers: the shift
-  round's repair_design split the reset net with a sg13g2_buf_1 after its setup repair had seen
-  the path pass on estimated wires.
-- Electrical: 41 slew, 49 capacitance and 2 fanout pins at the slow corner, the worst at stateA's
-  write data pins (1.913 ns against 0.595) and at the roots of two collars' gated clocks (fanout
-  16 against 8).
-- Antenna: one net into stateB's A_DIN[13] is left after the route repair's three diode rounds.
-- DRC: Metal5 is over its maximum density (M5.k, global 60%, and M5Fil.k, 75% in an 800 um
-  window): the fill that follows the free space has no upper bound on Metal5, where the SRAM straps
-  and the routing already stand. The minimum densities beside the keep-out now pass.
-- This pass's database was repaired at global route with the old `scan_in` bound (8 ns counted
-  from the mean tree arrival), which made the bist session undo the shift hold buffers at the chain
-  heads. The bound now counts from the pad (commit 9dfd07c), and the route repair's shift round,
-  which ran with it, met shift hold at every chain head. A rebuild from the committed files runs
-  the global-route repair with the new bound too. Because the constraints changed after the tree
-  was built, `make` would rebuild this pass from synthesis; the fill, final and GDS stages of this
-  pass were run by their scripts on the shift round's database.
+- Func and bist setup, -0.549 ns at 6 endpoints (eco-pass sign-off). The worst is `spi_mosi` into
+  the SPI slave's `command[0]` and `address[0]`: in scan shift the tester drives `spi_mosi` from
+  the core_clk pad edge into flops that test mode clocks through the SPI clock mux, so shift hold
+  wants delay on the input, while in func the input has 5 ns after the falling `spi_sclk` edge.
+  Every route repair and eco round that repaired shift hold added delay cells there (7 now, with 5
+  buffers) and none removes them. The other endpoints (`request_address[0]`, the measurement
+  unit's `target_index[5]` and `target_block[5]`, the loop update's `code_freq[31]`) read -0.04 to
+  -0.13 ns in the flow's timing of the same database.
+- The eco pass was run stage by stage on the fourth pass's routed database, not by `make`: the
+  constraints changed after that database's tree was built (commit 9dfd07c), so `make` would
+  rebuild from synthesis. A rebuild from the committed files also runs the fixed route repair
+  script in its first two rounds, which this layout did not have.
+- The eco's first (func) round left `read_data[30]` SCD hold at -0.185 ns in its own session
+  (RSZ-0064); the shift round mended it, and sign-off reads hold met everywhere.
 - `routing.top_layer` is a `tool:` row: the command counts the 46 signal ports, which a padded die
   carries on the bond pads' TopMetal2, as routing above Metal5. The project's `signal_layers`
   check stands in and finds no signal or clock wire or via above Metal5 in the final database.
@@ -112,8 +99,10 @@ review finding or a failing test.
 - The design is 48,737 logic cells at NUM_LANES = 3 (fourth pass, placement), against the plan's
   estimate of 31,000; the outline was set from the measured area at RTL freeze.
 - Release 1.0 is not made. It needs `make signoff` from a clean checkout on the released commit,
-  which rebuilds from synthesis (about five hours of flow and two of sign-off on this machine) and
-  must end with the figures of `signoff/pending`.
+  which rebuilds from synthesis: about six hours of flow with the eco rounds (detailed route 90
+  minutes, each route repair or eco round 55 to 65 minutes) and about 1 h 40 min of sign-off (drc
+  5,868 s at -j 12) on this machine, more than a session holds, and must end with the figures of
+  `signoff/pending`.
 
 Every failing sign-off check has its row in `signoff/pending`.
 
@@ -136,7 +125,7 @@ the stitched placement.
 | target | what it does |
 |---|---|
 | `make place` | synthesis to detailed placement, with the timing report and picture |
-| `make backend` | clock trees, spares, global route, decap, detailed route, route repair, fill, final views, GDS and the keep-out check |
+| `make backend` | clock trees, spares, global route, decap, detailed route, route repair, eco rounds, fill, final views, GDS and the keep-out check |
 | `make signoff` | everything above from a clean checkout, then `signoff run signoff/doris.toml` in full, the project's own checks and the netlist tests |
 | `make own_checks` | four-state reset simulation, current density, decap share, spare cells, signal layers (no signal wire above Metal5 but the ports on the bond pads), utilization |
 | `make netlist_tests` | memory BIST (fault-free and with a stuck bit in each SRAM) and scan shift through the six chains, simulated from the pins on the final netlist |
@@ -144,8 +133,9 @@ the stitched placement.
 Each synthesis and placement stage is redone when the content of its inputs changes; the
 back-end stages follow their inputs' dates. The back-end stages run on eight threads and detailed
 routing on twelve, and results repeat at those counts. The route repair runs by default in
-shift and then func (`ROUTE_REPAIR=shift` fills after the shift round alone, `ROUTE_REPAIR=0`
-fills the routed database without it), and `ROUTE_ITERATIONS` bounds the
+shift and then func, and the eco rounds after it in func and then shift (`ROUTE_REPAIR=repair`
+fills after the route repair without the eco, `ROUTE_REPAIR=shift` after its shift round alone,
+`ROUTE_REPAIR=0` fills the routed database), and `ROUTE_ITERATIONS` bounds the
 router's passes for a quick trial layout. `make handoff` writes the hand-off views of the final
 database into build/handoff (GDS, LVS netlist, LEF abstract, Liberty and SPEF at three corners,
 SDC per mode, pad list and spare-cell map); the pad list and the spare-cell map are also committed
