@@ -310,16 +310,25 @@ foreach round {1 2 3} {
   estimate_parasitics -placement
 }
 
-# in test mode the muxes pass core_clk, so their core_clk input is delayed until the adc_clk and
-# spi_sclk registers arrive with the core registers
+# in test mode the muxes pass core_clk, so their core_clk input is delayed until the adc_clk
+# registers arrive with the core registers. The spi_sclk registers stay early: in scan shift the
+# tester drives spi_mosi and spi_cs_n from the core_clk pad edge into them, and every nanosecond of
+# their shift clock is hold delay on those inputs, which the functional window of 5 ns after the
+# falling spi_sclk edge must also carry. With 0.63 ns added here, hold repair within that window
+# (flow/shift_guard.tcl) left spi_mosi to command[0] at -0.202 ns of shift hold at the fast corner
+# with 0.546 ns of setup left at the slow one; delay cells cost about 2.8 times as much at the slow
+# corner. The SPI registers' own shift paths to the core registers then take their hold delay on
+# crossings that the functional mode bounds at 8 ns, and chains that leave the SPI tree pass a
+# lockup latch
+set balanced_muxes {adc_clk}
 measure_latency
 foreach {clock mux} $muxes {
   set values [lmap sink [sinks_below [output_net $mux]] {dict get $::latency $sink}]
   set through_core [expr {[percentile $values 0.5] - [arrival [$mux findITerm A0]] + [arrival [$mux findITerm A1]]}]
   set early [expr {$target(core_clk) - $through_core}]
-  puts [format "cts: %s registers at %.2f ns through the core_clk input of %s, %.2f early" \
-    $clock $through_core [$mux getName] $early]
-  if {$early >= 0.12} {
+  puts [format "cts: %s registers at %.2f ns through the core_clk input of %s, %.2f early%s" \
+    $clock $through_core [$mux getName] $early [expr {$clock in $balanced_muxes ? "" : ", left so"}]]
+  if {$early >= 0.12 && $clock in $balanced_muxes} {
     insert_delay [$mux findITerm A1] $early
   }
 }

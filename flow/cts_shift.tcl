@@ -7,6 +7,9 @@ read_stage build/flow/4_1_tree.odb
 # and the adc_clk and spi_sclk trees hang behind the clock muxes on core_clk, so both ask for repairs of
 # their own; the functional repair then has the last word on the functional paths
 estimate_parasitics -placement
+# the functional windows of the ADC and SPI inputs bound the hold delay that shift may add there
+source flow/shift_guard.tcl
+shift_guard
 repair_timing -setup -repair_tns 100 -verbose
 if {[remove_buffer_chains]} {
   repair_timing -setup -repair_tns 100 -skip_buffering

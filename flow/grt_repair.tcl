@@ -7,6 +7,11 @@ set flow_sdc constraints/$mode.sdc
 set clock_tree_built 1
 read_stage build/flow/$::env(REPAIR_INPUT).odb
 estimate_parasitics -global_routing
+# in scan shift, the functional windows of the ADC and SPI inputs bound the hold delay added there
+if {$mode eq "shift"} {
+  source flow/shift_guard.tcl
+  shift_guard
+}
 report_worst_slack -max
 report_worst_slack -min
 

@@ -54,6 +54,12 @@ expect pass $checks/odb_check signal_layers $built/signal_layers_good.odb
 expect fail $checks/odb_check signal_layers $built/signal_layers_wire.odb
 expect fail $checks/odb_check signal_layers $built/signal_layers_port.odb
 
+# the shift repair's guard mirrors the functional input budgets, and stops on constraints that set others
+sed 's/-clock_fall -max 45.0/-clock_fall -max 40.0/' constraints/mission.sdc >"$built/mission_spi_budget.sdc"
+expect pass tclsh flow/shift_guard_case.tcl constraints/mission.sdc
+expect fail tclsh flow/shift_guard_case.tcl "$built/mission_spi_budget.sdc"
+expect fail tclsh flow/shift_guard_case.tcl "$built/missing.sdc"
+
 # a check that cannot read its input fails
 expect fail $checks/odb_check utilization $built/missing.odb
 expect fail $checks/current_density.py --ir $built/missing --odb $built/supply_grid.odb --work build/checks/current_density_case
