@@ -21,7 +21,11 @@ set hold_margin 0.10
 # no buffer removal: a later mode's setup repair took out the shift mode's hold buffers at the
 # chain heads, which it sees as useless, and left scan_in hold at -2.0 ns at the spares stage
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -verbose
+if {$mode eq "shift"} {
+  shift_guard_repair_hold -hold_margin $hold_margin -skip_buffer_removal -verbose
+} else {
+  repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -verbose
+}
 
 global_route -start_incremental
 detailed_placement

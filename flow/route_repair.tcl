@@ -141,7 +141,11 @@ est::set_parasitics_src detailed_routing
 # and stopped on a two-pin net inside one gcell (RSZ-0074)
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -skip_gate_cloning \
   -skip_buffering -verbose
-repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -verbose
+if {$mode eq "shift"} {
+  shift_guard_repair_hold -hold_margin $hold_margin -skip_buffer_removal -verbose
+} else {
+  repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -verbose
+}
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators

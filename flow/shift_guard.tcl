@@ -69,3 +69,20 @@ proc shift_guard {} {
     set_input_delay -clock core_clk -max $delay [get_ports $ports]
   }
 }
+
+# hold repair in a shift session. Where the functional window leaves too little room, hold repair
+# stays on the guarded input's endpoint: at global route it spent 1,160 of its 1,200 iterations on
+# spi_mosi to receive_shift[0] (-0.270 ns), left 1,100 other endpoints inside the margin, and its
+# placement moves overflowed the incremental route (GRT-0116). So every other endpoint is repaired
+# first, with the guarded inputs' hold set aside in this session alone, and the guarded inputs get
+# what their window allows afterwards, in a bounded second pass
+proc shift_guard_repair_hold {args} {
+  set ports {}
+  foreach {names mux window} $::shift_guard_inputs {
+    lappend ports {*}$names
+  }
+  set_false_path -hold -from [get_ports $ports]
+  repair_timing -hold {*}$args
+  unset_path_exceptions -hold -from [get_ports $ports]
+  repair_timing -hold {*}$args -max_iterations 200
+}
