@@ -460,6 +460,36 @@ foreach round {1 2} {
 }
 puts "cts: $delay_cells delay cells"
 
+# the SPI clock mux's core_clk input leaves its leaf of the core_clk tree for the earliest tap that
+# the tree offers with repeaters to the mux: in scan shift every nanosecond of the SPI registers'
+# clock is hold delay on spi_mosi and spi_cs_n, which the functional window must also carry. On the
+# leaf, with the mux's delay left out, spi_mosi to receive_shift[0] read -0.280 ns of shift hold at
+# the fast corner and 0.559 ns of functional setup at the slow one on the global-route estimate, a
+# window that delay cells (2.8 times slower at the slow corner) cannot fill; from the early tap the
+# same path read +0.120 and +1.220 ns before any repair
+foreach {clock mux} $muxes {
+  if {$clock ne "spi_sclk"} {
+    continue
+  }
+  set input [$mux findITerm A1]
+  set before [arrival $input]
+  lassign [$mux getLocation] x y
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] spi_mux_test_clock]
+  set net [odb::dbNet_create $block spi_mux_test_clock_net]
+  $net setSigType CLOCK
+  [$buffer findITerm X] connect $net
+  $input disconnect
+  $input connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set mux_tap [nearest_candidate $x $y -1.0]
+  tap_sram $mux $buffer $mux_tap
+  detailed_placement
+  estimate_parasitics -placement
+  puts [format "cts: %s core_clk input tapped at %s, %.2f ns, was %.2f" [$mux getName] [[lindex $mux_tap 0] getName] \
+    [arrival $input] $before]
+}
+
 detailed_placement
 check_placement -verbose
 write_db build/flow/4_1_tree.odb
