@@ -41,13 +41,13 @@ $(FLOW)/spare_cells.csv: $(FLOW)/4_2_spares.odb scripts/checks/spare_cells.tcl
 global_route: $(FLOW)/5_1_grt.odb $(FLOW)/reports/timing_5_1_grt_func.rpt
 $(FLOW)/5_1_groute.odb: $(FLOW)/4_2_spares.odb flow/global_route.tcl
 	QT_QPA_PLATFORM=offscreen $(BACKEND_OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOGS)/5_1_groute.log
-$(FLOW)/5_1_grt_shift.odb: $(FLOW)/5_1_groute.odb flow/grt_repair.tcl flow/shift_guard.tcl
+$(FLOW)/5_1_grt_shift.odb: $(FLOW)/5_1_groute.odb flow/grt_repair.tcl flow/shift_guard.tcl flow/mend_hold.tcl
 	REPAIR_MODE=shift REPAIR_INPUT=5_1_groute REPAIR_OUTPUT=5_1_grt_shift \
 	  $(BACKEND_OPENROAD) flow/grt_repair.tcl 2>&1 | tee $(LOGS)/5_1_grt_shift.log
-$(FLOW)/5_1_grt_bist.odb: $(FLOW)/5_1_grt_shift.odb flow/grt_repair.tcl
+$(FLOW)/5_1_grt_bist.odb: $(FLOW)/5_1_grt_shift.odb flow/grt_repair.tcl flow/mend_hold.tcl
 	REPAIR_MODE=bist REPAIR_INPUT=5_1_grt_shift REPAIR_OUTPUT=5_1_grt_bist \
 	  $(BACKEND_OPENROAD) flow/grt_repair.tcl 2>&1 | tee $(LOGS)/5_1_grt_bist.log
-$(FLOW)/5_1_grt.odb: $(FLOW)/5_1_grt_bist.odb flow/grt_repair.tcl
+$(FLOW)/5_1_grt.odb: $(FLOW)/5_1_grt_bist.odb flow/grt_repair.tcl flow/mend_hold.tcl
 	REPAIR_MODE=func REPAIR_INPUT=5_1_grt_bist REPAIR_OUTPUT=5_1_grt \
 	  QT_QPA_PLATFORM=offscreen $(BACKEND_OPENROAD) flow/grt_repair.tcl 2>&1 | tee $(LOGS)/5_1_grt.log
 
@@ -65,10 +65,10 @@ $(FLOW)/5_3_route.odb: $(FLOW)/5_2_decap.odb flow/detail_route.tcl
 route_repair: $(FLOW)/5_3_repair.odb $(FLOW)/reports/timing_5_3_repair_func.rpt
 $(FLOW)/%_slow.spef: $(FLOW)/%.odb flow/route_extract.tcl
 	EXTRACT_INPUT=$* $(BACKEND_OPENROAD) flow/route_extract.tcl 2>&1 | tee $(LOGS)/$*_extract.log
-$(FLOW)/5_3_repair_shift.odb: $(FLOW)/5_3_route_slow.spef flow/route_repair.tcl flow/shift_guard.tcl
+$(FLOW)/5_3_repair_shift.odb: $(FLOW)/5_3_route_slow.spef flow/route_repair.tcl flow/shift_guard.tcl flow/mend_hold.tcl
 	REPAIR_MODE=shift REPAIR_INPUT=5_3_route REPAIR_PARASITICS=5_3_route REPAIR_OUTPUT=5_3_repair_shift \
 	  $(ROUTE_OPENROAD) flow/route_repair.tcl 2>&1 | tee $(LOGS)/5_3_repair_shift.log
-$(FLOW)/5_3_repair.odb: $(FLOW)/5_3_repair_shift_slow.spef flow/route_repair.tcl
+$(FLOW)/5_3_repair.odb: $(FLOW)/5_3_repair_shift_slow.spef flow/route_repair.tcl flow/mend_hold.tcl
 	REPAIR_MODE=func REPAIR_INPUT=5_3_repair_shift REPAIR_PARASITICS=5_3_repair_shift REPAIR_OUTPUT=5_3_repair \
 	  $(ROUTE_OPENROAD) flow/route_repair.tcl 2>&1 | tee $(LOGS)/5_3_repair.log
 .PRECIOUS: $(FLOW)/%_slow.spef
@@ -78,10 +78,10 @@ $(FLOW)/5_3_repair.odb: $(FLOW)/5_3_repair_shift_slow.spef flow/route_repair.tcl
 # leave the functional paths alone; the func round before had undone 0.07 ns of shift hold. A round
 # that finds nothing to change routes nothing
 eco: $(FLOW)/5_3_eco_shift.odb $(FLOW)/reports/timing_5_3_eco_func_func.rpt $(FLOW)/reports/timing_5_3_eco_shift_func.rpt
-$(FLOW)/5_3_eco_func.odb: $(FLOW)/5_3_repair_slow.spef flow/route_repair.tcl
+$(FLOW)/5_3_eco_func.odb: $(FLOW)/5_3_repair_slow.spef flow/route_repair.tcl flow/mend_hold.tcl
 	REPAIR_MODE=func REPAIR_INPUT=5_3_repair REPAIR_PARASITICS=5_3_repair REPAIR_OUTPUT=5_3_eco_func \
 	  $(ROUTE_OPENROAD) flow/route_repair.tcl 2>&1 | tee $(LOGS)/5_3_eco_func.log
-$(FLOW)/5_3_eco_shift.odb: $(FLOW)/5_3_eco_func_slow.spef flow/route_repair.tcl flow/shift_guard.tcl
+$(FLOW)/5_3_eco_shift.odb: $(FLOW)/5_3_eco_func_slow.spef flow/route_repair.tcl flow/shift_guard.tcl flow/mend_hold.tcl
 	REPAIR_MODE=shift REPAIR_INPUT=5_3_eco_func REPAIR_PARASITICS=5_3_eco_func REPAIR_OUTPUT=5_3_eco_shift \
 	  $(ROUTE_OPENROAD) flow/route_repair.tcl 2>&1 | tee $(LOGS)/5_3_eco_shift.log
 

@@ -29,6 +29,16 @@ if {$mode eq "shift"} {
 
 global_route -start_incremental
 detailed_placement
+# what hold repair leaves although setup has room, a cell at each load pin, inside the incremental
+# route so that their nets are routed (after detailed placement: insert_buffer legalizes its cell
+# and stopped with signal 8 before the placer had a grid)
+source flow/mend_hold.tcl
+foreach pass {1 2} {
+  if {![mend_hold $hold_margin]} {
+    break
+  }
+  detailed_placement
+}
 global_route -end_incremental -congestion_report_file build/flow/reports/congestion_repair_$mode.rpt
 check_placement -verbose
 

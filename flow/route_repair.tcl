@@ -166,6 +166,27 @@ foreach inst $locked {
 }
 check_placement -verbose
 
+# what hold repair leaves although setup has room, a cell at each load pin, legalized with the
+# others locked as above
+source flow/mend_hold.tcl
+foreach pass {1 2} {
+  if {![mend_hold $hold_margin]} {
+    break
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match hold_mend_* [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
 set_pdnsim_net_voltage -net VDD -voltage 1.08
 analyze_power_grid -net VDD -corner slow
 insert_decap -target_cap 10000 -cells {sg13g2_decap_8 0.037 sg13g2_decap_4 0.018} -net VDD
