@@ -144,8 +144,10 @@ signoff: gds
 	$(MAKE) netlist_tests || status=1; \
 	exit $$status
 
+# the drc deck takes most of a run (5,868 s at twelve jobs on the eco pass)
+SIGNOFF_JOBS ?= 12
 signoff_run:
-	$(SIGNOFF) --out $(SIGNOFF_OUT) -j 8
+	$(SIGNOFF) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS)
 
 own_checks:
 	status=0; \

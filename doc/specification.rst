@@ -1101,6 +1101,22 @@ units they stop. Clock pins see at most 150 ps of slew at the typical corner and
 fanout of at most 8. Registers on port paths stay within 2% of the period, or 300 ps, of the mean
 clock arrival of their clock.
 
+In test mode the clock muxes pass core_clk. The adc_clk mux's core_clk input takes delay cells
+until the ADC registers arrive with the core registers. The spi_sclk mux's core_clk input does not
+hang on a leaf of the core_clk tree: it taps the earliest tree net that the tree offers once its
+wire is repeated, and delay cells then set the SPI registers 0.7 ns ahead of the core registers'
+target in shift. In scan shift the tester drives ``spi_mosi`` and ``spi_cs_n`` from the core_clk
+pad edge into those registers, so their shift clock is hold delay on those inputs, which the
+functional window (5 ns after the falling SCLK edge) must also carry; from a leaf the two could
+not both be met (fifth pass, ``runs/2026-12-22-fifth-pass.rst``). The lead stays inside the 1.2 ns
+(3% of the shift period) by which port registers may stand off their clock's mean arrival: from
+the earliest tap alone the fifth pass read 1.63 ns once routed. The SPI registers' own shift paths
+into the core registers take their hold delay instead, on crossings that the functional mode
+bounds at 8 ns. In the scan
+shift repair the ADC and SPI inputs carry the maximum input delay that makes the shift setup check
+as strict as the functional one, so that hold repair stays inside the functional window
+(``flow/shift_guard.tcl``).
+
 The SRAM clock pins are clocked about 0.5 ns ahead of the registers around them, from a branch of
 the core_clk tree that is shorter by that amount. The timer sees the offset as propagated clock
 latency, so it needs no exception. Each SRAM's clock buffer taps the nearest tree net that arrives

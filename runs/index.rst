@@ -143,6 +143,15 @@ slack in that clock's group; "overall" includes the ``spi_cs_n`` crossing (revie
      - 0 router violations; drc, antenna, electrical and clocks pass
      - 3.08
      - eco-pass
+   * - fifth pass from an empty build folder: shift repair guard on the ADC and SPI inputs, SPI mux tapped early, hold mending
+     - GDS, full sign-off (SIGNOFF FAIL: clocks port skew in shift; open: slack, routing top_layer)
+     - +0.20 (placement); -0.172 at global route; -0.090 (func and bist setup, loop update; sign-off, extracted)
+     - -0.13 (func setup, sign-off)
+     - met in every mode at every corner (sign-off, +0.046)
+     - 0 after 21 rounds
+     - 0 router violations; drc, lvs, antenna and electrical pass; port skew in shift 1.625 ns (bar 1.2)
+     - 3.08
+     - fifth-pass
 
 Other records: trial synthesis and the lane count (trial-synthesis), and the bench, mutants and
 coverage on the RTL (function-checks).

@@ -9,41 +9,43 @@ input. A host reaches the registers and memories over SPI. The chip is one flat 
 `doris_chip`, with a 72-site pad ring on a 2.48 mm die, eight SRAM macros and about 47,400 logic
 cells.
 
-![routed design](runs/figures/final_eco_pass.png)
+![routed design](runs/figures/final_fifth_pass.png)
 
-The design is **not signed off**. The latest layout is the eco pass
-(`runs/2026-12-22-eco-pass.rst`): the fourth pass's routed database with two post-route eco rounds
-(func, then scan shift) and a metal fill capped at 45% a tile. Its full sign-off run (`signoff run
-signoff/doris.toml --record`, commit 637707a) ends SIGNOFF OPEN: 27 checks pass, drc, lvs,
-antenna, electrical, clocks, hold in every mode at every corner, power and IR among them. Two
-checks stay open, both listed in `signoff/pending`: func and bist setup at -0.549 ns on the
-`spi_mosi` input (6 endpoints, 1.478 ns in all), and the `routing.top_layer` item, a `tool:` row.
-Release 1.0 is not made (see the open items).
+The design is **not signed off**. The latest layout is the fifth pass
+(`runs/2026-12-22-fifth-pass.rst`), built by `make place backend` from an empty build folder.
+Its full sign-off run (`signoff run signoff/doris.toml --record`, on commit 3e97933's flow) ends
+SIGNOFF FAIL: 26 checks pass, drc, lvs, antenna, electrical, hold in every mode at every corner,
+power and IR among them, and the project's own checks and the final-netlist tests pass. Open:
+func and bist setup at -0.090 ns (2 endpoints in the loop update), the clocks check's port skew
+in scan shift (1.625 ns against 1.2: the SPI registers shift too early after this pass's SPI
+clock change, fixed in `flow/cts.tcl` since and not yet run through routing), and the
+`routing.top_layer` item, a `tool:` row. All three are listed in `signoff/pending`. Release 1.0 is
+not made (see the open items).
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 120 MHz at the slow corner, hold at every corner | setup -0.549 ns in func and bist (6 endpoints, 1.478 ns in all: spi_mosi into the SPI slave's command and address registers, and three core paths at -0.04 to -0.12 ns); shift setup and recovery met; hold met in every mode at every corner | eco-pass sign-off (slack) |
-| electrical | Liberty and SDC limits on slew, capacitance and fanout at every corner | met at every corner | eco-pass sign-off (electrical) |
-| clock trees | clock-pin slew within the bar, SRAMs clocked about 0.5 ns early | clocks pass; SRAM clock leads 0.53 to 0.61 ns (fourth pass, before the eco's twin roots on two collar clocks) | eco-pass sign-off (clocks); fourth pass, clock tree |
-| placed timing | slow-corner WNS no worse than -0.42 ns before routing | +0.20 ns | fourth pass, placement |
-| utilization | 52% at placement start | 52.0% of the core less the keep-out | fourth pass, global placement |
-| block processing | at most 4,864 core cycles a block | 4,303 cycles | fourth-pass sign-off, bench test=workload |
-| loop update | at most 32 cycles from state read to NCO words written | 29 cycles | fourth-pass sign-off, bench test=workload |
-| size | about 31,000 cells (estimate), NUM_LANES 3 to 5 | 48,737 logic cells at NUM_LANES = 3; by unit in the specification (52,453 with the hierarchy kept) | fourth pass, placement; scripts/size/unit_cells.sh |
-| scan | six chains balanced within 5% | six chains of 1,496 and 1,497 flops (8,980 scan flops); the shift simulation passes on the final netlist | fourth pass, scan stitch; eco pass, final-netlist tests |
-| memory BIST | March C- on all eight SRAMs | RTL: 5,139 cycles from the synchronized bist_en to bist_done, as specified, with abort and restart checked per cycle (bench); stuck read bits raise bist_fail (extra bench). Final netlist: passes from the pins in 5,140 cycles, and a stuck bit in each of the eight SRAMs raises bist_fail | bench on e676bf0; final-netlist tests on the eco pass |
-| bench quality | coverage 90%, mutants 26 of 30 and 14 of 20 | mutants pass (survivors 7 and 21 in the draw over all modules, open items); coverage 98.6% of lines, 98.2% of branches; gatesim 20 of 20 | eco-pass sign-off (bench, coverage, mutants, gatesim) |
-| power and IR drop | static drop at most 2% per rail at 1.25 times the workload | power 46.449 mW; ir passes, fed at the six supply pads | eco-pass sign-off (power, ir) |
-| current density | under 70% of the DC limit at 1.25 times the workload | 29.9% (VSS Metal1), every one of the solver's 1,990,770 segments placed on the supply shapes, node-to-node links included | eco-pass sign-off's IR data, own current-density check |
-| antenna | no violation | none | eco-pass sign-off (antenna) |
-| DRC and density | clean; every 800 um window at least 25% per metal, Metal5 at most 60% global and 75% a window | drc passes; global Metal2 to Metal5 44.7% to 53.4% with the capped fill; 931 pad-exit markers inside black boxes are not counted | eco-pass sign-off (drc); densities from the drc run of its own on the fourth pass's func-round GDS with the same fill |
-| LVS and routing | clean on the final GDS | LVS passes (SRAMs, pads and bond pads as black boxes); routing passes every item but the ports' top layer (a `tool:` row) | eco-pass sign-off (lvs, routing) |
-| keep-out | no Metal1 to Metal5 in the process monitor's keep-out | no shape (and the check fails on a copy with a Metal3 box there) | eco pass, keep-out check |
-| decap | in all free row space, at least 4% of placed cell area | 82.28% of placed cell area | eco pass, own checks |
-| spare cells | about 2% of instances, a cluster within 150 um of every core point | 2.02%, every cell site within 126.8 um (points inside SRAMs up to 259.7 um) | eco pass, own checks |
-| router | no violation after detailed routing | 0 after the ninth pass, after each diode round, and after each eco round | fourth pass; eco pass |
+| core clock | 120 MHz at the slow corner, hold at every corner | setup -0.090 ns in func and bist (2 endpoints, the loop update's carr_freq[8] and code_freq[8], 0.13 ns in all); shift setup and recovery met; hold met in every mode at every corner (+0.046 ns) | fifth-pass sign-off (slack) |
+| electrical | Liberty and SDC limits on slew, capacitance and fanout at every corner | met at every corner | fifth-pass sign-off (electrical) |
+| clock trees | clock-pin slew within the bar, port registers near their clock's mean, SRAMs clocked about 0.5 ns early | slew within the bar; port skew in shift 1.625 ns against 1.2 (the SPI registers, open item); SRAM clock leads 0.52 to 0.64 ns with SRAM input hold +0.050 to +0.071 ns at the fast corner | fifth-pass sign-off (clocks); fifth pass, clock tree stage |
+| placed timing | slow-corner WNS no worse than -0.42 ns before routing | +0.20 ns | fifth pass, placement |
+| utilization | 52% at placement start | 52.0% of the core less the keep-out; 53.52% in the utilization check | fifth pass, global placement; own checks |
+| block processing | at most 4,864 core cycles a block | 4,303 cycles | fifth-pass sign-off, bench test=workload |
+| loop update | at most 32 cycles from state read to NCO words written | 29 cycles | fifth-pass sign-off, bench test=workload |
+| size | about 31,000 cells (estimate), NUM_LANES 3 to 5 | 48,737 logic cells at NUM_LANES = 3; by unit in the specification (52,453 with the hierarchy kept) | fifth pass, placement; scripts/size/unit_cells.sh |
+| scan | six chains balanced within 5% | six chains of 1,496 and 1,497 flops (8,980 scan flops); the shift simulation passes on the final netlist | fifth pass, scan stitch and final-netlist tests |
+| memory BIST | March C- on all eight SRAMs | RTL: 5,139 cycles from the synchronized bist_en to bist_done, as specified, with abort and restart checked per cycle (bench); stuck read bits raise bist_fail (extra bench). Final netlist: passes from the pins in 5,140 cycles, and a stuck bit in each of the eight SRAMs raises bist_fail | bench on e676bf0; fifth pass, final-netlist tests |
+| bench quality | coverage 90%, mutants 26 of 30 and 14 of 20 | mutants pass (survivors 7 and 21 in the draw over all modules, open items); coverage 98.6% of lines, 98.2% of branches; gatesim 20 of 20 | fifth-pass sign-off (bench, coverage, mutants, gatesim) |
+| power and IR drop | static drop at most 2% per rail at 1.25 times the workload | power 46.489 mW; ir passes, fed at the six supply pads | fifth-pass sign-off (power, ir) |
+| current density | under 70% of the DC limit at 1.25 times the workload | 33.4% (VSS Metal1), every one of the solver's 1,988,996 segments placed on the supply shapes, node-to-node links included | fifth-pass sign-off's IR data, own current-density check |
+| antenna | no violation | none | fifth-pass sign-off (antenna) |
+| DRC and density | clean; every 800 um window at least 25% per metal, Metal5 at most 60% global and 75% a window | drc passes (2,747 s); 931 pad-exit markers inside black boxes are not counted; global densities were read on the fourth pass's GDS with the same fill (Metal2 to Metal5 44.7% to 53.4%) | fifth-pass sign-off (drc); fourth pass, drc run of its own |
+| LVS and routing | clean on the final GDS | LVS passes (SRAMs, pads and bond pads as black boxes); routing passes every item but the ports' top layer (a `tool:` row) | fifth-pass sign-off (lvs, routing) |
+| keep-out | no Metal1 to Metal5 in the process monitor's keep-out | no shape (and the check fails on a copy with a Metal3 box there) | fifth pass, keep-out check |
+| decap | in all free row space, at least 4% of placed cell area | 81.52% of placed cell area | fifth pass, own checks |
+| spare cells | about 2% of instances, a cluster within 150 um of every core point | 2.01%, every cell site within 126.8 um (points inside SRAMs up to 259.8 um) | fifth pass, own checks |
+| router | no violation after detailed routing | 0 after detailed routing, after each diode round and after each route repair and eco round | fifth pass |
 
 The runs are recorded in `runs/`, and `runs/index.rst` has the table of flow runs.
 
@@ -61,20 +63,24 @@ review finding or a failing test.
 
 ## Open items
 
-- Func and bist setup, -0.549 ns at 6 endpoints (eco-pass sign-off). The worst is `spi_mosi` into
-  the SPI slave's `command[0]` and `address[0]`: in scan shift the tester drives `spi_mosi` from
-  the core_clk pad edge into flops that test mode clocks through the SPI clock mux, so shift hold
-  wants delay on the input, while in func the input has 5 ns after the falling `spi_sclk` edge.
-  Every route repair and eco round that repaired shift hold added delay cells there (7 now, with 5
-  buffers) and none removes them. The other endpoints (`request_address[0]`, the measurement
-  unit's `target_index[5]` and `target_block[5]`, the loop update's `code_freq[31]`) read -0.04 to
-  -0.13 ns in the flow's timing of the same database.
-- The eco pass was run stage by stage on the fourth pass's routed database, not by `make`: the
-  constraints changed after that database's tree was built (commit 9dfd07c), so `make` would
-  rebuild from synthesis. A rebuild from the committed files also runs the fixed route repair
-  script in its first two rounds, which this layout did not have.
-- The eco's first (func) round left `read_data[30]` SCD hold at -0.185 ns in its own session
-  (RSZ-0064); the shift round mended it, and sign-off reads hold met everywhere.
+- Func and bist setup, -0.090 ns at 2 endpoints (fifth-pass sign-off): the loop update's divider
+  `done` to `carr_freq[8]` and `code_freq[8]`. The route repair and eco rounds size and swap pins
+  only after routing (their buffering stopped on RSZ-0074), and these paths kept 0.09 ns after
+  both func rounds. A scripted eco on the routed database for them is the next step.
+- Port skew in scan shift, 1.625 ns against the clocks check's 1.2 ns (3% of the 40 ns period):
+  the fifth pass tapped the SPI clock mux's core_clk input as early as the tree allows, so that
+  `spi_mosi` and `spi_cs_n` meet shift hold within their functional window (which the eco pass had
+  missed by 0.549 ns of func setup), and the SPI registers then shift 1.63 ns ahead of the core
+  registers' mean. `flow/cts.tcl` now delays that input back to 0.7 ns ahead of the core target
+  (0.64 ns at the tree stage in a trial from the fifth pass's placement); the next full pass must
+  show the port skew and the SPI window after routing.
+- The shift repair sessions give the ADC and SPI inputs a tighter maximum input delay of their own
+  (`flow/shift_guard.tcl`), so that shift hold repair stays inside the functional window; sign-off
+  reads the constraints unchanged.
+- One antenna net (`request_data[51]`, Metal2 ratio 361) took three diode rounds, each a detailed
+  route of the whole die, in each of the first two route repair rounds without mending; the eco's
+  reroute cleared it. A step that buffers such a net in the middle was tried as far as placement
+  and is not in the flow.
 - `routing.top_layer` is a `tool:` row: the command counts the 46 signal ports, which a padded die
   carries on the bond pads' TopMetal2, as routing above Metal5. The project's `signal_layers`
   check stands in and finds no signal or clock wire or via above Metal5 in the final database.
@@ -98,11 +104,11 @@ review finding or a failing test.
   the south-east corner; the check judges every point where a cell can sit.
 - The design is 48,737 logic cells at NUM_LANES = 3 (fourth pass, placement), against the plan's
   estimate of 31,000; the outline was set from the measured area at RTL freeze.
-- Release 1.0 is not made. It needs `make signoff` from a clean checkout on the released commit,
-  which rebuilds from synthesis: about six hours of flow with the eco rounds (detailed route 90
-  minutes, each route repair or eco round 55 to 65 minutes) and about 1 h 40 min of sign-off (drc
-  5,868 s at -j 12) on this machine, more than a session holds, and must end with the figures of
-  `signoff/pending`.
+- Release 1.0 is not made. It needs `make signoff` from a clean checkout on the released commit.
+  The fifth pass shows the time that takes on this machine: about 3 h 20 min of flow from an empty
+  build folder and 50 minutes of sign-off (drc 2,747 s at twelve jobs), which fits a session; the
+  release waits for a run on a commit whose sign-off leaves only `tool:` rows or targets missed by
+  three attempts.
 
 Every failing sign-off check has its row in `signoff/pending`.
 
