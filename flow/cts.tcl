@@ -321,6 +321,7 @@ foreach round {1 2 3} {
 # crossings that the functional mode bounds at 8 ns, and chains that leave the SPI tree pass a
 # lockup latch
 set balanced_muxes {adc_clk}
+set spi_shift_lead 0.7
 measure_latency
 foreach {clock mux} $muxes {
   set values [lmap sink [sinks_below [output_net $mux]] {dict get $::latency $sink}]
@@ -488,6 +489,26 @@ foreach {clock mux} $muxes {
   estimate_parasitics -placement
   puts [format "cts: %s core_clk input tapped at %s, %.2f ns, was %.2f" [$mux getName] [[lindex $mux_tap 0] getName] \
     [arrival $input] $before]
+  # but no earlier than the port registers may shift: sign-off holds registers on port paths within
+  # 3% of the period (1.2 ns in shift) of their clock's mean arrival at every corner, and from the
+  # earliest tap the SPI registers read 1.63 ns early at the slow corner on the routed fifth pass,
+  # 0.36 ns more than at this stage. They are delayed here to spi_shift_lead ahead of the core
+  # registers' target
+  measure_latency
+  set values [lmap sink [sinks_below [output_net $mux]] {dict get $::latency $sink}]
+  set through_core [expr {[percentile $values 0.5] - [arrival [$mux findITerm A0]] + [arrival $input]}]
+  set early [expr {$target(core_clk) - $through_core}]
+  puts [format "cts: %s registers at %.2f ns through the core_clk input, %.2f early" $clock $through_core $early]
+  if {$early - $spi_shift_lead >= 0.12} {
+    insert_delay [$buffer findITerm A] [expr {$early - $spi_shift_lead}]
+    detailed_placement
+    estimate_parasitics -placement
+    measure_latency
+    set values [lmap sink [sinks_below [output_net $mux]] {dict get $::latency $sink}]
+    set through_core [expr {[percentile $values 0.5] - [arrival [$mux findITerm A0]] + [arrival $input]}]
+    puts [format "cts: %s registers at %.2f ns through the core_clk input after the delay, %.2f early" $clock \
+      $through_core [expr {$target(core_clk) - $through_core}]]
+  }
 }
 
 detailed_placement

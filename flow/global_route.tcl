@@ -22,7 +22,12 @@ estimate_parasitics -global_routing
 repair_design
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file build/flow/reports/congestion_repair.rpt
+# the incremental route reroutes only the changed nets over the others' fixed usage, and in a trial
+# with the SPI mux's core_clk input delayed it stopped with GRT-0116; every net is then routed again
+if {[catch {global_route -end_incremental -congestion_report_file build/flow/reports/congestion_repair.rpt} message]} {
+  puts "global_route: the incremental route stopped ($message); every net routed again"
+  global_route -congestion_iterations 100 -congestion_report_file build/flow/reports/congestion_repair.rpt -verbose
+}
 check_placement -verbose
 
 estimate_parasitics -global_routing

@@ -161,8 +161,16 @@ ns ahead of the core registers' mean once routed, and sign-off holds the registe
 within 3% of the period, 1.2 ns in shift, of their clock's mean. ``flow/cts.tcl`` now delays the
 tapped input back to 0.7 ns ahead of the core registers' target; in a trial of the tree stage
 from this pass's placement the SPI registers read 1.25 ns early before the delay and 0.64 ns after
-it. By estimate, with the guard that costs the spi_mosi window about 0.55 ns of the 1.22 ns it had at global
-route. The next full pass must show both after routing.
+it. The same trial, at three threads up to the spares and eight for the global route, read on the
+global-route estimate before its repair rounds::
+
+   spi_mosi to receive_shift[0]: shift hold +0.137 ns (fast), functional setup +0.492 ns (slow)
+   spi_mosi to command[0]:       functional setup +0.486 ns (slow)
+
+Its global route stage first stopped in the incremental route after ``repair_design``
+(``[ERROR GRT-0116] Global routing finished with congestion``); ``flow/global_route.tcl`` now
+routes every net again when that happens, and did so with no overflow. The next full pass must
+show the port skew and the SPI window after routing.
 
 Own checks and netlist tests on this pass's final database
 ----------------------------------------------------------
