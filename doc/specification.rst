@@ -1108,7 +1108,7 @@ wire is repeated, and delay cells then set the SPI registers 0.7 ns ahead of the
 target in shift. In scan shift the tester drives ``spi_mosi`` and ``spi_cs_n`` from the core_clk
 pad edge into those registers, so their shift clock is hold delay on those inputs, which the
 functional window (5 ns after the falling SCLK edge) must also carry; from a leaf the two could
-not both be met (fifth pass, ``runs/2026-12-22-fifth-pass.rst``). The lead stays inside the 1.2 ns
+not both be met (run record "Fifth pass", section The SPI input window). The lead stays inside the 1.2 ns
 (3% of the shift period) by which port registers may stand off their clock's mean arrival: from
 the earliest tap alone the fifth pass read 1.63 ns once routed. The SPI registers' own shift paths
 into the core registers take their hold delay instead, on crossings that the functional mode
