@@ -21,6 +21,12 @@ set hold_margin 0.10
 # no buffer removal: a later mode's setup repair took out the shift mode's hold buffers at the
 # chain heads, which it sees as useless, and left scan_in hold at -2.0 ns at the spares stage
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -verbose
+# where setup repair stalls it strings single-fanout rebuffer cells in series: the bist session left
+# 17 buf_2 (1.9 ns) on the loop update's path to carr_freq[8], which then missed setup by 0.090 ns
+# at sign-off (fifth pass). The chains go, and sizing alone takes up what they leave
+if {[remove_buffer_chains]} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_buffer_removal
+}
 if {$mode eq "shift"} {
   shift_guard_repair_hold -hold_margin $hold_margin -skip_buffer_removal -verbose
 } else {
