@@ -8,13 +8,14 @@ odb = "build/flow/6_final.odb"
 gds = "build/flow/6_final.gds"
 
 # BIST watched at the macro pins and the controller, with stuck read bits forced in the kit's
-# memory model, in a bench of its own because it binds into the design
+# memory model, and the sample reads and a chip reset that meets the CORDIC's done watched at the
+# macro pins and the CORDIC, in a bench of its own because it binds into the design
 [[extra_bench]]
 top = "bist_inside_tb"
 files = ["tb/doris_reference.sv", "tb/bist_inside_tb.sv"]
 inc = ["tb"]
 timescale = "1ns/1ps"
-plusargs = ["+test=bist_inside"]
+plusargs = ["+test=bist_inside", "+test=loop_reset"]
 
 # pad cells' own timing views
 [[corner]]

@@ -5,7 +5,7 @@ module bist_inside_tb;
   `include "doris_tb_runs.svh"
 
   function automatic bit known_test(string name);
-    return name == "bist_inside";
+    return name == "bist_inside" || name == "loop_reset";
   endfunction
 
   // collars in the order of the controller's run levels
@@ -31,6 +31,16 @@ module bist_inside_tb;
   bit active_watch = 1'b0;
   int active_watch_edges = 0;
   bit hierarchy_kept = 1'b0;
+
+  // functional reads of the sample buffers, and the loop update's reads of prompt dump words
+  int sample_reads [4] = '{default: 0};
+  real sample_read_ns [4] = '{default: -1.0};
+  int prompt_reads = 0;
+
+  // kept by the watcher bound into the phase error's CORDIC
+  bit cordic_watched = 1'b0;
+  bit cordic_done_at_reset = 1'b0;
+  bit cordic_running_at_reset = 1'b0;
 
   // Call ahead of bist_start or bist_restart. A stuck bit for a whole run is in place at the falling
   // edge before bist_en rises.
@@ -139,10 +149,128 @@ module bist_inside_tb;
     status_expect_clean("after BIST");
   endtask
 
+  // The resets are timed from the state memory's pins, which the flattened build keeps. The loop
+  // update reads word 6 of a record third and starts the CORDIC on it, and the CORDIC's done is
+  // high in the cycle 17 core edges after that read (10 edges falls in mid-iteration).
+  localparam int DONE_EDGES = 17;
+  localparam int ITERATION_EDGES = 10;
+
+  task automatic reset_after_prompt_read(input int edges);
+    int reads;
+    reads = prompt_reads;
+    wait (prompt_reads != reads);
+    repeat (edges)
+      @(posedge core_clk);
+    core_low_phase();
+    rst_n = 1'b0;
+    adc_stop_now();
+    #(200.0);
+    rst_n = 1'b1;
+    control = 32'd0;
+    #(300.0);
+  endtask
+
+  // the scenario's registers after a chip reset, with its records still in the state memories
+  task automatic scenario_registers_again();
+    front_end_hold();
+    for (int i = 0; i < config_count; i++)
+      if (config_space[i] == SPACE_REGISTER)
+        spi_write(config_space[i], config_address[i], config_data[i]);
+  endtask
+
+  function automatic bit loop_checked(int band, int channel);
+    logic [63:0] config_10;
+    config_10 = scenario_word(state_space(band), 12 * channel + 10);
+    return !$isunknown(config_10) && scenario_registers[REG_CHANNEL_ENABLE][channel];
+  endfunction
+
+  // rst_n in mid-iteration of the CORDIC and with its done high, then the first loop updates after
+  // it and the sample reads of two blocks
+  task automatic run_loop_reset();
+    logic [24:0] gains;
+    logic [63:0] previous_integ [2][MAX_CHANNELS];
+    logic [63:0] integ;
+    logic [63:0] config_10;
+    logic [31:0] loop_cycles;
+    int updates;
+
+    if (macro_watched != '1)
+      fail($sformatf("port watchers found on the macros of collars %b only", macro_watched));
+    if (hierarchy_kept && !cordic_watched)
+      fail("no watcher found on the CORDIC");
+
+    load_scenario("loop");
+    gains = scenario_registers[REG_LOOP_GAINS][24:0];
+    front_end_hold();
+    apply_config();
+
+    front_end_restart(SOURCE_VECTOR, vector_length);
+    reset_after_prompt_read(ITERATION_EDGES);
+    if (cordic_watched && (!cordic_running_at_reset || cordic_done_at_reset))
+      fail($sformatf("rst_n %0d core edges after a prompt read met the CORDIC with running %b and done %b",
+                     ITERATION_EDGES, cordic_running_at_reset, cordic_done_at_reset));
+    check_reset_values("after rst_n in mid-iteration of the CORDIC", 1);
+    scenario_registers_again();
+
+    front_end_restart(SOURCE_VECTOR, vector_length);
+    reset_after_prompt_read(DONE_EDGES);
+    if (cordic_watched && !cordic_done_at_reset)
+      fail($sformatf("rst_n %0d core edges after a prompt read missed the CORDIC's done", DONE_EDGES));
+    check_reset_values("after rst_n with the CORDIC's done high", 1);
+    scenario_registers_again();
+
+    updates = 0;
+    for (int band = 0; band < 2; band++)
+      for (int channel = 0; channel < num_channels; channel++)
+        if (loop_checked(band, channel))
+          spi_read(state_space(band), 16'(12 * channel + 8), previous_integ[band][channel]);
+    sample_reads = '{default: 0};
+    front_end_restart(SOURCE_VECTOR, 0);
+    adc_run_until(2048 + 64);
+    wait_idle("after the first block since rst_n");
+    for (int band = 0; band < 2; band++) begin
+      for (int channel = 0; channel < num_channels; channel++) begin
+        if (!loop_checked(band, channel))
+          continue;
+        config_10 = scenario_word(state_space(band), 12 * channel + 10);
+        loop_update_expect(band, channel, previous_integ[band][channel], config_10[31:0], gains,
+                           $sformatf("first block after rst_n, band %s channel %0d", band == 0 ? "A" : "B",
+                                     channel), integ);
+        updates = updates + 1;
+      end
+    end
+    if (updates == 0)
+      fail("the loop scenario enables no channel");
+    reg_read(REG_LOOP_CYCLES_MAX, loop_cycles);
+    if (loop_cycles == 0 || loop_cycles > 32)
+      fail($sformatf("LOOP_CYCLES_MAX %0d after the first block since rst_n", loop_cycles));
+
+    // every pass reads 512 samples of one band's bank, and the two blocks fill both banks
+    adc_run_until(2 * 2048 + 64);
+    wait_idle("after the second block since rst_n");
+    if (sample_reads[0] != 2048 || sample_reads[1] != 2048 || sample_reads[2] != 2048 || sample_reads[3] != 2048)
+      fail($sformatf("two blocks read sbuf_a0 %0d, sbuf_a1 %0d, sbuf_b0 %0d and sbuf_b1 %0d times, expected 2048 each",
+                     sample_reads[0], sample_reads[1], sample_reads[2], sample_reads[3]));
+    note($sformatf("%0d loop updates checked after rst_n; sample reads %0d, %0d, %0d, %0d in two blocks", updates,
+                   sample_reads[0], sample_reads[1], sample_reads[2], sample_reads[3]));
+    if (!cordic_watched)
+      note({"no cordic_atan2 instance in this build, so the CORDIC went unwatched and the resets were timed ",
+            "from the state memories' pins alone"});
+    status_expect_clean("after the resets of the loop update");
+  endtask
+
   initial begin
     wait (started);
     if (test_name == "bist_inside") begin
       run_bist_inside();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "loop_reset") begin
+      run_loop_reset();
       finish_run();
     end
   end
@@ -159,6 +287,9 @@ module macro_port_watch #(
 ) (
   input wire A_CLK,
   input wire A_MEN,
+  input wire A_WEN,
+  input wire A_REN,
+  input wire [ADDRESS_BITS-1:0] A_ADDR,
   input wire A_BIST_EN,
   input wire A_BIST_MEN,
   input wire A_BIST_WEN,
@@ -222,6 +353,21 @@ module macro_port_watch #(
       end
       bist_inside_tb.march_reads[collar] = reads;
       bist_inside_tb.march_writes[collar] = writes;
+
+      // a pass reads one sample a cycle from one band's bank
+      if (collar < 4 && !A_BIST_EN && A_MEN && A_REN && !A_WEN) begin
+        for (int k = 0; k < 4; k++)
+          if (k != collar && bist_inside_tb.sample_read_ns[k] == $realtime)
+            bist_inside_tb.fail($sformatf("%s and %s read on one core edge, address %0d",
+                                          bist_inside_tb.collar_names[k], bist_inside_tb.collar_names[collar],
+                                          A_ADDR));
+        bist_inside_tb.sample_read_ns[collar] = $realtime;
+        bist_inside_tb.sample_reads[collar] = bist_inside_tb.sample_reads[collar] + 1;
+      end
+
+      // the loop update alone reads word 6 of a record
+      if ((collar == 4 || collar == 5) && !A_BIST_EN && A_MEN && A_REN && !A_WEN && A_ADDR % 12 == 6)
+        bist_inside_tb.prompt_reads = bist_inside_tb.prompt_reads + 1;
     end
     levels <= {levels[3:0], stage};
     stage <= bist_inside_tb.bist_en;
@@ -273,6 +419,41 @@ module bist_active_watch (
   end
 endmodule
 
+// The phase error's CORDIC at its reset values while the loop update is in reset, and with no done
+// after the reset until a prompt word starts it. Its values at the last falling edge of core_clk
+// before a reset tell the bench what the reset met.
+module cordic_reset_watch (
+  input wire rst_n,
+  input wire start,
+  input wire running,
+  input wire done
+);
+  bit started_since_reset = 1'b0;
+  bit done_sampled = 1'b0;
+  bit running_sampled = 1'b0;
+
+  initial bist_inside_tb.cordic_watched = 1'b1;
+
+  always @(negedge rst_n) begin
+    bist_inside_tb.cordic_done_at_reset = done_sampled;
+    bist_inside_tb.cordic_running_at_reset = running_sampled;
+    started_since_reset = 1'b0;
+  end
+
+  always @(negedge bist_inside_tb.core_clk) begin
+    if (bist_inside_tb.started) begin
+      if (rst_n !== 1'b1 && (done !== 1'b0 || running !== 1'b0))
+        bist_inside_tb.fail($sformatf("CORDIC done %b running %b while the loop update is in reset", done, running));
+      if (rst_n === 1'b1 && done !== 1'b0 && !started_since_reset)
+        bist_inside_tb.fail($sformatf("CORDIC done %b with no start since the loop update's reset", done));
+    end
+    if (rst_n === 1'b1 && start === 1'b1)
+      started_since_reset = 1'b1;
+    done_sampled = done === 1'b1;
+    running_sampled = running === 1'b1;
+  end
+endmodule
+
 // The mutants check simulates the design flattened, with the kit's memory models as its only
 // instances, so mbist and its signals are gone there. doris_core's instance tells the two builds
 // apart.
@@ -288,6 +469,9 @@ bind SRAM_1P_behavioral_bm_bist macro_port_watch #(
 ) u_port_watch (
   .A_CLK(A_CLK),
   .A_MEN(A_MEN),
+  .A_WEN(A_WEN),
+  .A_REN(A_REN),
+  .A_ADDR(A_ADDR),
   .A_BIST_EN(A_BIST_EN),
   .A_BIST_MEN(A_BIST_MEN),
   .A_BIST_WEN(A_BIST_WEN),
@@ -301,4 +485,11 @@ bind mbist bist_active_watch u_active_watch (
            sbuf_a1_enable, sbuf_a0_enable}),
   .select({beacon_select, meas_select, state_b_select, state_a_select, sbuf_b1_select, sbuf_b0_select,
            sbuf_a1_select, sbuf_a0_select})
+);
+
+bind cordic_atan2 cordic_reset_watch u_reset_watch (
+  .rst_n(rst_n),
+  .start(start),
+  .running(running),
+  .done(done)
 );

@@ -422,6 +422,26 @@
     wait_idle("after the epochs at block ends");
   endtask
 
+  // words 8 and 0 of one channel-band after its loop update, from its dump words and its word 8
+  // before the update
+  task automatic loop_update_expect(input int band, input int channel, input logic [63:0] previous_integ,
+                                    input logic [31:0] code_nominal_word, input logic [24:0] gains,
+                                    input string what, output logic [63:0] integ);
+    logic [63:0] dump_early;
+    logic [63:0] dump_prompt;
+    logic [63:0] dump_late;
+    logic [63:0] frequency;
+    loop_result_t expected;
+    spi_read(state_space(band), 16'(12 * channel + 5), dump_early);
+    spi_read(state_space(band), 16'(12 * channel + 6), dump_prompt);
+    spi_read(state_space(band), 16'(12 * channel + 7), dump_late);
+    spi_read(state_space(band), 16'(12 * channel + 8), integ);
+    spi_read(state_space(band), 16'(12 * channel), frequency);
+    expected = loop_update(dump_early, dump_prompt, dump_late, previous_integ, code_nominal_word, gains);
+    check64({what, " loop filter word 8"}, integ, {expected.carr_integ, expected.code_integ});
+    check64({what, " NCO word 0"}, frequency, {expected.carr_freq, expected.code_freq});
+  endtask
+
   // one-block integrations, each NCO update checked against the sums it came from
   task automatic run_loop();
     logic [31:0] block_base;
@@ -429,13 +449,8 @@
     logic [31:0] loop_cycles;
     logic [24:0] gains;
     logic [63:0] previous_integ [2][MAX_CHANNELS];
-    logic [63:0] dump_early;
-    logic [63:0] dump_prompt;
-    logic [63:0] dump_late;
     logic [63:0] integ;
-    logic [63:0] frequency;
     logic [63:0] config_10;
-    loop_result_t expected;
     int updates;
     string what;
 
@@ -462,15 +477,7 @@
           if ($isunknown(config_10) || !scenario_registers[REG_CHANNEL_ENABLE][channel])
             continue;
           what = $sformatf("block %0d band %s channel %0d", block, band == 0 ? "A" : "B", channel);
-          spi_read(state_space(band), 16'(12 * channel + 5), dump_early);
-          spi_read(state_space(band), 16'(12 * channel + 6), dump_prompt);
-          spi_read(state_space(band), 16'(12 * channel + 7), dump_late);
-          spi_read(state_space(band), 16'(12 * channel + 8), integ);
-          spi_read(state_space(band), 16'(12 * channel), frequency);
-          expected = loop_update(dump_early, dump_prompt, dump_late, previous_integ[band][channel],
-                                 config_10[31:0], gains);
-          check64({what, " loop filter word 8"}, integ, {expected.carr_integ, expected.code_integ});
-          check64({what, " NCO word 0"}, frequency, {expected.carr_freq, expected.code_freq});
+          loop_update_expect(band, channel, previous_integ[band][channel], config_10[31:0], gains, what, integ);
           previous_integ[band][channel] = integ;
           updates = updates + 1;
         end
