@@ -65,10 +65,10 @@ $(FLOW)/5_3_route.odb: $(FLOW)/5_2_decap.odb flow/detail_route.tcl
 route_repair: $(FLOW)/5_3_repair.odb $(FLOW)/reports/timing_5_3_repair_func.rpt
 $(FLOW)/%_slow.spef: $(FLOW)/%.odb flow/route_extract.tcl
 	EXTRACT_INPUT=$* $(BACKEND_OPENROAD) flow/route_extract.tcl 2>&1 | tee $(LOGS)/$*_extract.log
-$(FLOW)/5_3_repair_shift.odb: $(FLOW)/5_3_route_slow.spef flow/route_repair.tcl flow/shift_guard.tcl flow/mend_hold.tcl
+$(FLOW)/5_3_repair_shift.odb: $(FLOW)/5_3_route_slow.spef flow/route_repair.tcl flow/size_up.tcl flow/shift_guard.tcl flow/mend_hold.tcl
 	REPAIR_MODE=shift REPAIR_INPUT=5_3_route REPAIR_PARASITICS=5_3_route REPAIR_OUTPUT=5_3_repair_shift \
 	  $(ROUTE_OPENROAD) flow/route_repair.tcl 2>&1 | tee $(LOGS)/5_3_repair_shift.log
-$(FLOW)/5_3_repair.odb: $(FLOW)/5_3_repair_shift_slow.spef flow/route_repair.tcl flow/mend_hold.tcl
+$(FLOW)/5_3_repair.odb: $(FLOW)/5_3_repair_shift_slow.spef flow/route_repair.tcl flow/size_up.tcl flow/mend_hold.tcl
 	REPAIR_MODE=func REPAIR_INPUT=5_3_repair_shift REPAIR_PARASITICS=5_3_repair_shift REPAIR_OUTPUT=5_3_repair \
 	  $(ROUTE_OPENROAD) flow/route_repair.tcl 2>&1 | tee $(LOGS)/5_3_repair.log
 .PRECIOUS: $(FLOW)/%_slow.spef
@@ -77,18 +77,29 @@ $(FLOW)/5_3_repair.odb: $(FLOW)/5_3_repair_shift_slow.spef flow/route_repair.tcl
 # scan shift last, whose own repairs (the reset tree, hold at the chain heads and the serial inputs)
 # leave the functional paths alone; the func round before had undone 0.07 ns of shift hold. A round
 # that finds nothing to change routes nothing
-eco: $(FLOW)/5_3_eco_shift.odb $(FLOW)/reports/timing_5_3_eco_func_func.rpt $(FLOW)/reports/timing_5_3_eco_shift_func.rpt
-$(FLOW)/5_3_eco_func.odb: $(FLOW)/5_3_repair_slow.spef flow/route_repair.tcl flow/mend_hold.tcl
+eco: $(FLOW)/5_3_eco_size_shift.odb $(FLOW)/reports/timing_5_3_eco_func_func.rpt $(FLOW)/reports/timing_5_3_eco_shift_func.rpt \
+  $(FLOW)/reports/timing_5_3_eco_size_func.rpt $(FLOW)/reports/timing_5_3_eco_size_shift_func.rpt
+$(FLOW)/5_3_eco_func.odb: $(FLOW)/5_3_repair_slow.spef flow/route_repair.tcl flow/size_up.tcl flow/mend_hold.tcl
 	REPAIR_MODE=func REPAIR_INPUT=5_3_repair REPAIR_PARASITICS=5_3_repair REPAIR_OUTPUT=5_3_eco_func \
 	  $(ROUTE_OPENROAD) flow/route_repair.tcl 2>&1 | tee $(LOGS)/5_3_eco_func.log
-$(FLOW)/5_3_eco_shift.odb: $(FLOW)/5_3_eco_func_slow.spef flow/route_repair.tcl flow/shift_guard.tcl flow/mend_hold.tcl
+$(FLOW)/5_3_eco_shift.odb: $(FLOW)/5_3_eco_func_slow.spef flow/route_repair.tcl flow/size_up.tcl flow/shift_guard.tcl flow/mend_hold.tcl
 	REPAIR_MODE=shift REPAIR_INPUT=5_3_eco_func REPAIR_PARASITICS=5_3_eco_func REPAIR_OUTPUT=5_3_eco_shift \
 	  $(ROUTE_OPENROAD) flow/route_repair.tcl 2>&1 | tee $(LOGS)/5_3_eco_shift.log
+
+# two last rounds on the eco's extracted result, func and then scan shift, that size cells alone:
+# drivers over their slew, clock nets over the clock-pin bar, and setup; new buffers come only from
+# hold repair
+$(FLOW)/5_3_eco_size.odb: $(FLOW)/5_3_eco_shift_slow.spef flow/route_repair.tcl flow/size_up.tcl flow/mend_hold.tcl
+	REPAIR_MODE=func REPAIR_FINAL=1 REPAIR_INPUT=5_3_eco_shift REPAIR_PARASITICS=5_3_eco_shift REPAIR_OUTPUT=5_3_eco_size \
+	  $(ROUTE_OPENROAD) flow/route_repair.tcl 2>&1 | tee $(LOGS)/5_3_eco_size.log
+$(FLOW)/5_3_eco_size_shift.odb: $(FLOW)/5_3_eco_size_slow.spef flow/route_repair.tcl flow/size_up.tcl flow/shift_guard.tcl flow/mend_hold.tcl
+	REPAIR_MODE=shift REPAIR_FINAL=1 REPAIR_INPUT=5_3_eco_size REPAIR_PARASITICS=5_3_eco_size REPAIR_OUTPUT=5_3_eco_size_shift \
+	  $(ROUTE_OPENROAD) flow/route_repair.tcl 2>&1 | tee $(LOGS)/5_3_eco_size_shift.log
 
 # ROUTE_REPAIR=0 fills the routed database as it is, ROUTE_REPAIR=shift after the shift round alone
 # and ROUTE_REPAIR=repair after both route repair rounds without the eco
 ROUTE_REPAIR ?= 1
-FILL_INPUT = $(if $(filter 1,$(ROUTE_REPAIR)),5_3_eco_shift,$(if $(filter repair,$(ROUTE_REPAIR)),5_3_repair,$(if $(filter shift,$(ROUTE_REPAIR)),5_3_repair_shift,5_3_route)))
+FILL_INPUT = $(if $(filter 1,$(ROUTE_REPAIR)),5_3_eco_size_shift,$(if $(filter repair,$(ROUTE_REPAIR)),5_3_repair,$(if $(filter shift,$(ROUTE_REPAIR)),5_3_repair_shift,5_3_route)))
 fill: $(FLOW)/5_4_fill.odb
 $(FLOW)/5_4_fill.odb: $(FLOW)/$(FILL_INPUT).odb flow/fill.tcl
 	FILL_INPUT=$(FILL_INPUT) $(BACKEND_OPENROAD) flow/fill.tcl 2>&1 | tee $(LOGS)/5_4_fill.log

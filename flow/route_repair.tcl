@@ -126,16 +126,97 @@ proc split_clock_fanout {limit} {
   }
   puts "split_clock_fanout: $split twin buffers"
 }
-split_clock_fanout 8
+
+# the last round after the eco sizes cells and adds no buffer of its own: in the release run the eco's
+# func round buffered a net for fanout, and its new buf_1 drove 269 fF once routed (1.44 ns, setup
+# -0.821 ns at sign-off), after the last func round had timed it
+set final [expr {[info exists ::env(REPAIR_FINAL)] && $::env(REPAIR_FINAL)}]
+if {!$final} {
+  split_clock_fanout 8
+}
+
+# sign-off counts antenna diodes as capacitance and not as fanout, and repair_design counts them as
+# loads: that buffered net had eight loads and a diode. Such nets are kept from repair_design, and
+# the sizing below still takes up their slew and capacitance
+proc diode_fanout_nets {limit} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set loads 0
+    set diodes 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        if {[string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+          incr diodes
+        } else {
+          incr loads
+        }
+      }
+    }
+    if {$loads <= $limit && $loads + $diodes > $limit} {
+      lappend nets [$net getName]
+    }
+  }
+  return $nets
+}
 
 # sizing and new buffers only: a removed buffer merges two nets, whose old wires then keep a diagonal
 # jump between the buffer's pins, and the router stops on it (DRT-1010). The electrical repair keeps
 # 20% off the limits for what the placement estimate of a rerouted net misses
 set setup_margin 0.03
 set hold_margin 0.05
-repair_design -slew_margin 20 -cap_margin 20
+# the reroute of the nets a round touches cost shift setup 0.08 ns in the release run (+0.043 ns in
+# the eco's shift session, -0.036 ns routed), so the last rounds size to a wider margin
+if {$final} {
+  set setup_margin 0.1
+}
+if {!$final} {
+  set kept [diode_fanout_nets 8]
+  puts "route repair: [llength $kept] nets over the fanout limit by their diodes alone, kept from repair_design"
+  foreach name $kept {
+    set_dont_touch [get_nets [string map {[ \\[ ] \\]} $name]]
+  }
+  repair_design -slew_margin 20 -cap_margin 20
+  foreach name $kept {
+    unset_dont_touch [get_nets [string map {[ \\[ ] \\]} $name]]
+  }
+}
 source flow/size_up.tcl
 size_up_drivers 0.2 $dont_use_cells
+
+# clock-pin slew: sign-off's bar is 150 ps at the typical corner, which the flow does not time. A lane
+# register read 212 ps at the slow corner for 150.6 at typical (release run), so a clock net whose
+# registers pass 200 ps at the slow corner gets the next larger driver
+proc size_clock_drivers {bar dont_use} {
+  set drivers [dict create]
+  foreach pin [all_registers -clock_pins] {
+    if {[string match spare_* [get_full_name $pin]] || [get_property $pin slew_max] <= $bar} {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      error "size_clock_drivers: [get_full_name $pin] has no single driver"
+    }
+    dict set drivers [get_full_name [get_cells -of_objects $driver]] [get_full_name $pin]
+  }
+  dict for {inst_name pin_name} $drivers {
+    set inst [get_cells [string map {[ \\[ ] \\]} $inst_name]]
+    set master [get_property [get_lib_cells -of_objects $inst] name]
+    set larger [next_size $master $dont_use]
+    if {$larger eq ""} {
+      puts "size_clock_drivers: $inst_name ($master) has no larger size for $pin_name"
+      continue
+    }
+    replace_cell $inst $larger
+    puts "size_clock_drivers: $inst_name $master -> $larger for $pin_name"
+  }
+}
+if {$final} {
+  size_clock_drivers 0.200 $dont_use_cells
+}
 est::set_parasitics_src detailed_routing
 # setup by sizing and pin swaps alone: its buffering moves build their trees from the global route
 # and stopped on a two-pin net inside one gcell (RSZ-0074)

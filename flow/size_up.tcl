@@ -73,12 +73,18 @@ proc driver_of {name} {
 # pins to the limit itself, since the next drive strength about doubles the driver's own limit. A
 # larger cell also loads its input net more: where that puts an SRAM output over its own limit
 # (0.06 pF at A_DOUT), the step is taken back and the cell stays at that size
+# the release run left 2.64 ns of slew against 2.5 at pad_scan_out_0/c2p, whose driver this step
+# had passed over with the pads' own pins
+proc pad_own_pin {name} {
+  expr {[string match pad_* $name] && ![string match pad_*/c2p $name]}
+}
+
 proc size_up_drivers {margin dont_use} {
   set slew_pins [dict create]
   foreach entry [violating_pins] {
     lassign $entry name limit value
-    # the pad cells' pad pins are the pads' own (bond pad and board), not a core driver's
-    if {![string match pad_* $name] && $limit < 1.0} {
+    # the pad cells' pins are the pads' own (bond pad and board), but for c2p, which a core cell drives
+    if {![pad_own_pin $name] && $limit < 1.0} {
       dict set slew_pins $name $limit
     }
   }
@@ -89,7 +95,7 @@ proc size_up_drivers {margin dont_use} {
     set reverted 0
     foreach entry [violating_pins] {
       set name [lindex $entry 0]
-      if {[string match pad_* $name]} {
+      if {[pad_own_pin $name]} {
         continue
       }
       set driver [driver_of $name]
