@@ -152,6 +152,24 @@ slack in that clock's group; "overall" includes the ``spi_cs_n`` crossing (revie
      - 0 router violations; drc, lvs, antenna and electrical pass; port skew in shift 1.625 ns (bar 1.2)
      - 3.08
      - fifth-pass
+   * - release 1.0 (commit b7a6546) from a clean checkout: SPI mux tap delayed, rebuffer chains out at global route
+     - GDS, full sign-off (SIGNOFF FAIL: electrical; open: slack, clocks, routing top_layer)
+     - -0.086 at global route; -0.821 (func and bist setup, one eco buffer; sign-off, extracted); shift recovery -0.036
+     - -4.72 (func setup, sign-off)
+     - met in every mode at every corner (sign-off, +0.051)
+     - 0 after the full reroute (the incremental route stopped with GRT-0116)
+     - 0 router violations; drc, lvs and antenna pass; port skew in shift 1.073 ns; clock slew 150.62 ps (bar 150); pad_scan_out_0/c2p slew 2.64 ns (bar 2.5)
+     - 3.08
+     - release-1.0
+   * - final sizing rounds on a copy of the release database (func, then shift)
+     - GDS, partial sign-off (slack, electrical, clocks, antenna, routing)
+     - func and bist +0.078, shift recovery +0.141 (sign-off, extracted, after both rounds)
+     - 0
+     - met (+0.053, sign-off)
+     - not rerun
+     - 0 router violations; electrical, clocks and antenna pass; drc and lvs not run
+     - 3.08
+     - final-sizing
 
 Other records: trial synthesis and the lane count (trial-synthesis), and the bench, mutants and
 coverage on the RTL (function-checks).

@@ -9,43 +9,43 @@ input. A host reaches the registers and memories over SPI. The chip is one flat 
 `doris_chip`, with a 72-site pad ring on a 2.48 mm die, eight SRAM macros and about 47,400 logic
 cells.
 
-![routed design](runs/figures/final_fifth_pass.png)
+![routed design](runs/figures/final_release_1_0.png)
 
-The design is **not signed off**. The latest layout is the fifth pass
-(`runs/2026-12-22-fifth-pass.rst`), built by `make place backend` from an empty build folder.
-Its full sign-off run (`signoff run signoff/doris.toml --record`, on commit 3e97933's flow) ends
-SIGNOFF FAIL: 26 checks pass, drc, lvs, antenna, electrical, hold in every mode at every corner,
-power and IR among them, and the project's own checks and the final-netlist tests pass. Open:
-func and bist setup at -0.090 ns (2 endpoints in the loop update), the clocks check's port skew
-in scan shift (1.625 ns against 1.2: the SPI registers shift too early after this pass's SPI
-clock change, fixed in `flow/cts.tcl` since and not yet run through routing), and the
-`routing.top_layer` item, a `tool:` row. All three are listed in `signoff/pending`. Release 1.0 is
-not made (see the open items).
+The design is **not signed off**. Release 1.0 is commit b7a6546: `make signoff` ran on a clean
+checkout of it from an empty build folder in 245 minutes (`runs/2026-12-22-release-1.0.rst`).
+Its sign-off ends SIGNOFF FAIL: 25 checks pass, drc, lvs, antenna, hold in every mode at every
+corner, power, IR, bench, coverage, mutants and gatesim among them, and the project's own checks
+and the final-netlist tests pass. Open: func and bist setup at -0.821 ns (7 endpoints) and shift
+recovery at -0.036 ns (17 endpoints), one clock pin's slew at the typical corner (150.62 ps
+against 150), one pad input's slew (2.64 ns against 2.5, the electrical check, which fails), and
+the `routing.top_layer` item, a `tool:` row. All four are listed in `signoff/pending`. The flow
+since the release has fixes for the first three that were tried on a copy of the release's
+database and have not yet run from a clean checkout (see the open items).
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 120 MHz at the slow corner, hold at every corner | setup -0.090 ns in func and bist (2 endpoints, the loop update's carr_freq[8] and code_freq[8], 0.13 ns in all); shift setup and recovery met; hold met in every mode at every corner (+0.046 ns) | fifth-pass sign-off (slack) |
-| electrical | Liberty and SDC limits on slew, capacitance and fanout at every corner | met at every corner | fifth-pass sign-off (electrical) |
-| clock trees | clock-pin slew within the bar, port registers near their clock's mean, SRAMs clocked about 0.5 ns early | slew within the bar; port skew in shift 1.625 ns against 1.2 (the SPI registers, open item); SRAM clock leads 0.52 to 0.64 ns with SRAM input hold +0.050 to +0.071 ns at the fast corner | fifth-pass sign-off (clocks); fifth pass, clock tree stage |
-| placed timing | slow-corner WNS no worse than -0.42 ns before routing | +0.20 ns | fifth pass, placement |
-| utilization | 52% at placement start | 52.0% of the core less the keep-out; 53.52% in the utilization check | fifth pass, global placement; own checks |
-| block processing | at most 4,864 core cycles a block | 4,303 cycles | fifth-pass sign-off, bench test=workload |
-| loop update | at most 32 cycles from state read to NCO words written | 29 cycles | fifth-pass sign-off, bench test=workload |
+| core clock | 120 MHz at the slow corner, hold at every corner | setup -0.821 ns in func and bist (7 endpoints, state port B's address and write data behind one eco buffer, 4.72 ns in all); shift recovery -0.036 ns (17 endpoints, the reset bypass); hold met in every mode at every corner (+0.051 ns) | release 1.0 sign-off (slack) |
+| electrical | Liberty and SDC limits on slew, capacitance and fanout at every corner | one pin over: `pad_scan_out_0/c2p` at 2.64 ns against 2.5 (slow); capacitance and fanout met | release 1.0 sign-off (electrical) |
+| clock trees | clock-pin slew within the bar, port registers near their clock's mean, SRAMs clocked about 0.5 ns early | slew 150.62 ps against 150 at 2 of 9,174 pins (typical corner); port skew 1.073 ns against 1.2 in shift; SRAM clock leads 0.52 to 0.64 ns | release 1.0 sign-off (clocks); release 1.0 run, clock tree stage |
+| placed timing | slow-corner WNS no worse than -0.42 ns before routing | +0.20 ns | fifth pass, placement (the release's placement inputs are the same) |
+| utilization | 52% at placement start | 52.0% of the core less the keep-out; 53.52% in the utilization check | fifth pass, global placement; release 1.0 own checks |
+| block processing | at most 4,864 core cycles a block | 4,303 cycles | release 1.0 sign-off, bench test=workload |
+| loop update | at most 32 cycles from state read to NCO words written | 29 cycles | release 1.0 sign-off, bench test=workload |
 | size | about 31,000 cells (estimate), NUM_LANES 3 to 5 | 48,737 logic cells at NUM_LANES = 3; by unit in the specification (52,453 with the hierarchy kept) | fifth pass, placement; scripts/size/unit_cells.sh |
-| scan | six chains balanced within 5% | six chains of 1,496 and 1,497 flops (8,980 scan flops); the shift simulation passes on the final netlist | fifth pass, scan stitch and final-netlist tests |
-| memory BIST | March C- on all eight SRAMs | RTL: 5,139 cycles from the synchronized bist_en to bist_done, as specified, with abort and restart checked per cycle (bench); stuck read bits raise bist_fail (extra bench). Final netlist: passes from the pins in 5,140 cycles, and a stuck bit in each of the eight SRAMs raises bist_fail | bench on e676bf0; fifth pass, final-netlist tests |
-| bench quality | coverage 90%, mutants 26 of 30 and 14 of 20 | mutants pass (survivors 7 and 21 in the draw over all modules, open items); coverage 98.6% of lines, 98.2% of branches; gatesim 20 of 20 | fifth-pass sign-off (bench, coverage, mutants, gatesim) |
-| power and IR drop | static drop at most 2% per rail at 1.25 times the workload | power 46.489 mW; ir passes, fed at the six supply pads | fifth-pass sign-off (power, ir) |
-| current density | under 70% of the DC limit at 1.25 times the workload | 33.4% (VSS Metal1), every one of the solver's 1,988,996 segments placed on the supply shapes, node-to-node links included | fifth-pass sign-off's IR data, own current-density check |
-| antenna | no violation | none | fifth-pass sign-off (antenna) |
-| DRC and density | clean; every 800 um window at least 25% per metal, Metal5 at most 60% global and 75% a window | drc passes (2,747 s); 931 pad-exit markers inside black boxes are not counted; global densities were read on the fourth pass's GDS with the same fill (Metal2 to Metal5 44.7% to 53.4%) | fifth-pass sign-off (drc); fourth pass, drc run of its own |
-| LVS and routing | clean on the final GDS | LVS passes (SRAMs, pads and bond pads as black boxes); routing passes every item but the ports' top layer (a `tool:` row) | fifth-pass sign-off (lvs, routing) |
-| keep-out | no Metal1 to Metal5 in the process monitor's keep-out | no shape (and the check fails on a copy with a Metal3 box there) | fifth pass, keep-out check |
-| decap | in all free row space, at least 4% of placed cell area | 81.52% of placed cell area | fifth pass, own checks |
-| spare cells | about 2% of instances, a cluster within 150 um of every core point | 2.01%, every cell site within 126.8 um (points inside SRAMs up to 259.8 um) | fifth pass, own checks |
-| router | no violation after detailed routing | 0 after detailed routing, after each diode round and after each route repair and eco round | fifth pass |
+| scan | six chains balanced within 5% | six chains of 1,496 and 1,497 flops (8,980 scan flops); the shift simulation passes on the final netlist | release 1.0 run, final-netlist tests |
+| memory BIST | March C- on all eight SRAMs | RTL: 5,139 cycles from the synchronized bist_en to bist_done, as specified, with abort and restart checked per cycle (bench); stuck read bits raise bist_fail (extra bench). Final netlist: passes from the pins in 5,140 cycles, and a stuck bit in each of the eight SRAMs raises bist_fail | release 1.0 sign-off (bench); release 1.0 run, final-netlist tests |
+| bench quality | coverage 90%, mutants 26 of 30 and 14 of 20 | mutants pass at 93.3% (survivors 7 and 21, open items); coverage 98.7% of lines, 98.4% of branches; gatesim 20 of 20 | release 1.0 sign-off (bench, coverage, mutants, gatesim) |
+| power and IR drop | static drop at most 2% per rail at 1.25 times the workload | power 46.588 mW; VDD drop 4.19 mV (0.35%), fed at the six supply pads | release 1.0 sign-off (power, ir) |
+| current density | under 70% of the DC limit at 1.25 times the workload | 29.3% (VSS Metal1), every one of the solver's 1,990,990 segments placed on the supply shapes, node-to-node links included | release 1.0 sign-off's IR data, own current-density check |
+| antenna | no violation | none | release 1.0 sign-off (antenna) |
+| DRC and density | clean; every 800 um window at least 25% per metal, Metal5 at most 60% global and 75% a window | drc passes (2,923 s); 931 pad-exit markers inside black boxes are not counted; global densities were read on the fourth pass's GDS with the same fill (Metal2 to Metal5 44.7% to 53.4%) | release 1.0 sign-off (drc); fourth pass, drc run of its own |
+| LVS and routing | clean on the final GDS | LVS passes (SRAMs, pads and bond pads as black boxes); routing passes every item but the ports' top layer (a `tool:` row) | release 1.0 sign-off (lvs, routing) |
+| keep-out | no Metal1 to Metal5 in the process monitor's keep-out | no shape (and the check fails on a copy with a Metal3 box there) | release 1.0 run, keep-out check |
+| decap | in all free row space, at least 4% of placed cell area | 81.61% of placed cell area | release 1.0 own checks |
+| spare cells | about 2% of instances, a cluster within 150 um of every core point | 2.01%, every cell site within 126.8 um (points inside SRAMs up to 259.4 um) | release 1.0 own checks |
+| router | no violation after detailed routing | 0 after detailed routing, after each diode round and after each route repair and eco round | release 1.0 run |
 
 The runs are recorded in `runs/`, and `runs/index.rst` has the table of flow runs.
 
@@ -63,52 +63,65 @@ review finding or a failing test.
 
 ## Open items
 
-- Func and bist setup, -0.090 ns at 2 endpoints (fifth-pass sign-off): the loop update's divider
-  `done` to `carr_freq[8]` and `code_freq[8]`. The route repair and eco rounds size and swap pins
-  only after routing (their buffering stopped on RSZ-0074), and these paths kept 0.09 ns after
-  both func rounds. A scripted eco on the routed database for them is the next step.
-- Port skew in scan shift, 1.625 ns against the clocks check's 1.2 ns (3% of the 40 ns period):
-  the fifth pass tapped the SPI clock mux's core_clk input as early as the tree allows, so that
-  `spi_mosi` and `spi_cs_n` meet shift hold within their functional window (which the eco pass had
-  missed by 0.549 ns of func setup), and the SPI registers then shift 1.63 ns ahead of the core
-  registers' mean. `flow/cts.tcl` now delays that input back to 0.7 ns ahead of the core target
-  (0.64 ns at the tree stage in a trial from the fifth pass's placement); the next full pass must
-  show the port skew and the SPI window after routing.
+- Func and bist setup, -0.821 ns at 7 endpoints (release 1.0 sign-off). The eco's func round split
+  a net that was over the fanout limit of 8 only with its antenna diode counted, which sign-off
+  does not count, and its new `sg13g2_buf_1` drove 269 fF once routed (1.44 ns). The flow now keeps
+  such nets from `repair_design` and ends with two rounds that size cells and add no buffer of
+  their own (`5_3_eco_size` in func, `5_3_eco_size_shift` in shift). On a copy of the release's
+  database the two rounds took func and bist setup to +0.078 ns and shift recovery to +0.141 ns,
+  and the electrical, clocks and antenna checks passed (`signoff --only`; record "Final sizing
+  rounds on the release database"; drc and lvs not run on it).
+- Shift recovery, -0.036 ns at 17 endpoints (release 1.0 sign-off): the reset bypass from `rst_n`
+  to the meas collar's resets, bounded at 8 ns, lost 0.08 ns in the eco shift round's reroute. The
+  last rounds size with a setup margin of 0.1 ns (+0.141 ns on the copy).
+- Clock-pin slew at the typical corner, 150.62 ps against 150 at 2 pins (release 1.0 sign-off).
+  The flow times the slow and fast corners only; its last func round gives a larger driver to a
+  clock net whose register pins pass 200 ps at the slow corner (132.97 ps at typical on the copy).
+- The electrical check fails on one pin, `pad_scan_out_0/c2p`, at 2.64 ns against 2.5 (release 1.0
+  sign-off): the flow's driver sizing had passed over every pin of the pad cells, and now takes up
+  c2p (a buf_16 passed on the copy).
+- These fixes have not run from a clean checkout; the next release needs that run.
+- `routing.top_layer` is a `tool:` row: the command counts the 46 signal ports, which a padded die
+  carries on the bond pads' TopMetal2, as routing above Metal5 (tried again on the release 1.0
+  run, the same 46 nets). The project's `signal_layers` check stands in and finds no signal or
+  clock wire or via above Metal5 in the final database.
 - The shift repair sessions give the ADC and SPI inputs a tighter maximum input delay of their own
   (`flow/shift_guard.tcl`), so that shift hold repair stays inside the functional window; sign-off
   reads the constraints unchanged.
-- One antenna net (`request_data[51]`, Metal2 ratio 361) took three diode rounds, each a detailed
-  route of the whole die, in each of the first two route repair rounds without mending; the eco's
-  reroute cleared it. A step that buffers such a net in the middle was tried as far as placement
+- An antenna net that the diode rounds do not mend costs a detailed route of the whole die a round
+  (three in each of the fifth pass's first two route repair rounds, and three in the release
+  run's shift round). A step that buffers such a net in the middle was tried as far as placement
   and is not in the flow.
-- `routing.top_layer` is a `tool:` row: the command counts the 46 signal ports, which a padded die
-  carries on the bond pads' TopMetal2, as routing above Metal5. The project's `signal_layers`
-  check stands in and finds no signal or clock wire or via above Metal5 in the final database.
-- Two mutants survive in the draw over all modules, and no test was found that the command can
-  count. With survivor 7 (the sample buffer's read select ignores the band) every sequencer read
-  also reads the other band's SRAM of the same bank, which changes only that SRAM's output latch,
-  and nothing reads it: the capture takes the selected SRAM's word. A trace of every change on
-  `spi_miso`, `meas_ready`, `bist_done`, `bist_fail` and `scan_out` was the same, byte for byte,
-  on the RTL and the mutant in all ten bench runs, which had 16,384 to 147,456 such paired reads
-  each. With survivor 21 (the CORDIC's `done` without its reset) a reset that meets `done` high
-  leaves it high until the loop update's next start, which then loads the carrier filter from
-  values that the same reset cleared to zero. In a scratch run that reset the chip just after
-  each of the first three `done` pulses, `done` stayed stale for 331,077 core cycles and the pin
-  trace was again identical. The RTL's own `filter_order` assertion in the loop update fails on
-  that mutant, but the mutants check reads the RTL without assertions, and a bench probe inside
-  the design cannot bind in its flattened simulation. No formal equivalence proof was run.
+- Mutant 21 (the CORDIC's `done` without its reset) survives the mutants check. A reset that meets
+  `done` high leaves it high until the loop update's next start, which then loads the carrier
+  filter from values that the same reset cleared to zero, so nothing changes at the pins. The
+  extra bench's `loop_reset` run resets the chip 10 and 17 core edges after a prompt-word read,
+  and a watcher bound into `cordic_atan2` holds `done` and `running` low during reset; it fails on
+  the fault in a hierarchical simulation, but the mutants check simulates the design flattened,
+  where the watcher has no instance to bind to and the run says so. The RTL's own `filter_order`
+  assertion also fails on the fault, and the mutants check reads the RTL without assertions. No
+  formal equivalence proof was run.
+- Mutant 7 (the sample buffer's read select ignores the band) survived in the release 1.0 run.
+  The extra bench's `loop_reset` run, added after the release, watches the sample buffers at
+  their pins (no two read on one core edge, 2,048 reads each in two blocks) and catches it in
+  `signoff run --only bench,mutants`; that run counts it for the extra bench, not for the design's
+  own bench (93.3% by the own bench alone).
 - The BIST inside checks (macro-pin watcher, stuck read bits, the `bist_active` check) run in an
   extra bench, which counts for coverage and mutants but not for the bench check or gatesim.
   In the mutants check the `bist_active` watcher cannot bind and is skipped with a note.
 - The spare-cell target read literally (every core point) cannot be met beside the beacon SRAM in
   the south-east corner; the check judges every point where a cell can sit.
-- The design is 48,737 logic cells at NUM_LANES = 3 (fourth pass, placement), against the plan's
+- The design is 48,737 logic cells at NUM_LANES = 3 (fifth pass, placement), against the plan's
   estimate of 31,000; the outline was set from the measured area at RTL freeze.
-- Release 1.0 is not made. It needs `make signoff` from a clean checkout on the released commit.
-  The fifth pass shows the time that takes on this machine: about 3 h 20 min of flow from an empty
-  build folder and 50 minutes of sign-off (drc 2,747 s at twelve jobs), which fits a session; the
-  release waits for a run on a commit whose sign-off leaves only `tool:` rows or targets missed by
-  three attempts.
+
+## Release 1.0
+
+Release 1.0 is commit b7a6546 (tag `release-1.0`). `make signoff SIGNOFF="signoff run
+signoff/doris.toml --record"` ran on a clean checkout of it, beside the project and with its
+build folder empty, from 21:18 UTC for 245 minutes: 3 h 9 min of flow, 49 minutes of sign-off and
+7 of own checks and netlist tests (`runs/2026-12-22-release-1.0.rst`). The figures in the table
+above, `runs/signoff.csv` and `signoff/pending` are that run's. Its verdict is SIGNOFF FAIL, so
+the release is not signed off; `make handoff` built every hand-off view from its final database.
 
 Every failing sign-off check has its row in `signoff/pending`.
 
@@ -131,7 +144,7 @@ the stitched placement.
 | target | what it does |
 |---|---|
 | `make place` | synthesis to detailed placement, with the timing report and picture |
-| `make backend` | clock trees, spares, global route, decap, detailed route, route repair, eco rounds, fill, final views, GDS and the keep-out check |
+| `make backend` | clock trees, spares, global route, decap, detailed route, route repair, eco and sizing rounds, fill, final views, GDS and the keep-out check |
 | `make signoff` | everything above from a clean checkout, then `signoff run signoff/doris.toml` in full, the project's own checks and the netlist tests |
 | `make own_checks` | four-state reset simulation, current density, decap share, spare cells, signal layers (no signal wire above Metal5 but the ports on the bond pads), utilization |
 | `make netlist_tests` | memory BIST (fault-free and with a stuck bit in each SRAM) and scan shift through the six chains, simulated from the pins on the final netlist |
@@ -139,7 +152,8 @@ the stitched placement.
 Each synthesis and placement stage is redone when the content of its inputs changes; the
 back-end stages follow their inputs' dates. The back-end stages run on eight threads and detailed
 routing on twelve, and results repeat at those counts. The route repair runs by default in
-shift and then func, and the eco rounds after it in func and then shift (`ROUTE_REPAIR=repair`
+shift and then func, the eco rounds after it in func and then shift, and two last rounds that
+size cells alone, again in func and then shift (`ROUTE_REPAIR=repair`
 fills after the route repair without the eco, `ROUTE_REPAIR=shift` after its shift round alone,
 `ROUTE_REPAIR=0` fills the routed database), and `ROUTE_ITERATIONS` bounds the
 router's passes for a quick trial layout. `make handoff` writes the hand-off views of the final
