@@ -65,6 +65,17 @@ expect fail $checks/odb_check utilization $built/missing.odb
 expect fail $checks/current_density.py --ir $built/missing --odb $built/supply_grid.odb --work build/checks/current_density_case
 expect fail $checks/netlist_bist.py --netlist $built/missing.v --work build/checks/netlist_bist_case
 
+# the loop update's equivalence with the unreset cordic done, and a counterexample on a sequencer
+# without its reset; an error or time-out in the second run is no counterexample
+expect pass tests/formal/run.sh
+tests/formal/run.sh tests/cases/formal/sequencer_state_reset.patch >"$built/formal_bad.log" 2>&1
+if grep -q '^prove: FAIL$' "$built/formal_bad.log"; then
+  echo "as expected (fail): prove: FAIL"
+else
+  echo "WRONG (expected a counterexample): $(tail -n 1 "$built/formal_bad.log")"
+  wrong=$((wrong + 1))
+fi
+
 if [ $wrong -ne 0 ]; then
   echo "FAIL check cases: $wrong wrong"
   exit 1

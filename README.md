@@ -92,15 +92,16 @@ review finding or a failing test.
   (three in each of the fifth pass's first two route repair rounds, and three in the release
   run's shift round). A step that buffers such a net in the middle was tried as far as placement
   and is not in the flow.
-- Mutant 21 (the CORDIC's `done` without its reset) survives the mutants check. A reset that meets
-  `done` high leaves it high until the loop update's next start, which then loads the carrier
-  filter from values that the same reset cleared to zero, so nothing changes at the pins. The
-  extra bench's `loop_reset` run resets the chip 10 and 17 core edges after a prompt-word read,
-  and a watcher bound into `cordic_atan2` holds `done` and `running` low during reset; it fails on
-  the fault in a hierarchical simulation, but the mutants check simulates the design flattened,
-  where the watcher has no instance to bind to and the run says so. The RTL's own `filter_order`
-  assertion also fails on the fault, and the mutants check reads the RTL without assertions. No
-  formal equivalence proof was run.
+- Mutant 21 (the CORDIC's `done` without its reset) survives the mutants check, and is equivalent
+  at the loop update's outputs. A reset that meets `done` high leaves it high while the unit's
+  clock gate is closed, and the first gated edge after it loads the carrier filter from values
+  that the same reset cleared. `tests/formal/run.sh` proves, without a depth bound (ABC signal
+  correspondence and PDR, about 40 s), that `loop_update` with and without the fault gives the
+  same outputs at every step with its inputs, clock and reset free, and fails with a
+  counterexample on a sequencer without its reset (`tests/cases/formal`); its model has no delays
+  and covers `NUM_LANES = 3` alone. The extra bench's `loop_reset` watcher, bound into
+  `cordic_atan2`, catches the fault in a hierarchical simulation but has no instance to bind to in
+  the mutants check's flattened one.
 - Mutant 7 (the sample buffer's read select ignores the band) survived in the release 1.0 run.
   The extra bench's `loop_reset` run, added after the release, watches the sample buffers at
   their pins (no two read on one core edge, 2,048 reads each in two blocks) and catches it in
@@ -129,8 +130,8 @@ Every failing sign-off check has its row in `signoff/pending`.
 
 The project needs these tools on the path: `signoff` (the project's sign-off command; only its
 SIGNOFF PASS counts as signed off), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with
-read_slang, Verilator, Icarus Verilog, KLayout, and Python 3 with numpy and pytest. The PDK is
-IHP SG13G2 in `$PDK_ROOT/ihp-sg13g2`.
+read_slang, SymbiYosys with ABC and Yices, Verilator, Icarus Verilog, KLayout, and Python 3 with
+numpy and pytest. The PDK is IHP SG13G2 in `$PDK_ROOT/ihp-sg13g2`.
 
 The test command, which CI runs through `.ci/run`, is:
 
@@ -138,7 +139,8 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the model's tests, `signoff run signoff/doris.toml --only lock,design,bench,mutants,coverage`
 (coverage of lines and branches is part of it), the bad-input cases of the project's own checks,
-the flow through global placement with the floorplan and scan check, and `signoff run --early` on
+the loop update's equivalence proof (`tests/formal`) with its counterexample case, the flow
+through global placement with the floorplan and scan check, and `signoff run --early` on
 the stitched placement.
 
 | target | what it does |
