@@ -11,7 +11,7 @@ controls. The port behaviour and the registers are specified in "DORIS tracking 
 interface", and the design in "DORIS tracking receiver: the chip".
 
 The design is not signed off. The figures below marked with a run come from the run record of
-release 1.0 ("Release 1.0: make signoff from a clean checkout of commit b7a6546"), on its final
+release 1.1 ("Release 1.1: make signoff from a clean checkout of commit 73f7ded"), on its final
 database, unless another run is named.
 
 Pads
@@ -111,18 +111,18 @@ Supplies
      - Source
    * - core power on the bench's workload run, func mode
      - 46.6 mW
-     - release 1.0 sign-off, power check
+     - release 1.1 sign-off, power check
    * - static IR drop at the workload, from the supply pads
-     - VDD 4.19 mV (0.35%), VSS 3.04 mV (0.25%), limit 1.6%
-     - release 1.0 sign-off, IR check
+     - VDD 4.18 mV (0.35%), VSS 3.07 mV (0.26%), limit 1.6%
+     - release 1.1 sign-off, IR check
    * - IOVDD and IOVSS
      - not analysed
-     - release 1.0 sign-off, IR check
+     - release 1.1 sign-off, IR check
 
 The drop counts from the supply pads, all six VDD and all six VSS pads feeding the grid, so every
 core supply pad must be bonded. The bond wires and the package add their own drop, which the
-package and board budget must carry. Decap fills every free row of the core (81.61% of the
-placed cell area, release 1.0, own checks).
+package and board budget must carry. Decap fills every free row of the core (81.54% of the
+placed cell area, release 1.1, own checks).
 
 Power-up and reset
 ==================
@@ -202,7 +202,7 @@ variation. The board clocks' jitter must stay within that uncertainty.
 A block of 512 samples arrives in 2,048 ``adc_clk`` periods, and its eight passes must end within
 4,864 ``core_clk`` cycles (specification, section Block schedule). The ratio of core_clk to
 adc_clk must therefore stay above 4,864 / 2,048 = 2.375, so ``core_clk`` must be above 114 MHz
-with ``adc_clk`` at 48 MHz. The workload measured 4,303 cycles a block (release 1.0 sign-off,
+with ``adc_clk`` at 48 MHz. The workload measured 4,303 cycles a block (release 1.1 sign-off,
 bench test=workload). A block that completes while the sequencer still reads the other bank is
 discarded and counted in OVERRUN_COUNT.
 
@@ -341,7 +341,7 @@ the reset synchronizers pass ``rst_n`` straight through, and the clock gates are
      - Value
    * - chains
      - 6, of 1,497, 1,496, 1,497, 1,497, 1,496 and 1,497 flops (8,980 in all), with 2 lockup
-       latches (release 1.0)
+       latches (release 1.1)
    * - shift
      - ``test_mode`` 1, ``scan_en`` 1, ``core_clk`` at 25 MHz (40 ns)
    * - capture
@@ -377,7 +377,7 @@ BIST runs March C- on all eight SRAMs in parallel, at the func clocks, and repor
    * - 3
      - Wait for ``bist_done`` high. The test takes ten operations per word, and ``bist_done``
        rises 5,139 core cycles (42.8 us) after ``bist_en`` is seen through its synchronizer,
-       5,140 to 5,141 cycles after the edge on the pin (bench, and release 1.0's final
+       5,140 to 5,141 cycles after the edge on the pin (bench, and release 1.1's final
        netlist, final-netlist tests).
    * - 4
      - Read ``bist_fail`` while ``bist_done`` is high: low is a pass. STATUS.BIST_DONE and
@@ -416,10 +416,10 @@ The north-east corner of the core is kept free for the test group's process moni
    * - crossing it
      - the TopMetal1 and TopMetal2 straps of the core grid, with no via below TopMetal1
    * - check on the final GDS
-     - no shape on Metal1 to Metal5 (release 1.0, keep-out check)
+     - no shape on Metal1 to Metal5 (release 1.1, keep-out check)
 
 The monitor and its connections are not part of this design. With the metal fill beside the
-keep-out, every density window passes the kit's rules (release 1.0 sign-off, drc), and metal that
+keep-out, every density window passes the kit's rules (release 1.1 sign-off, drc), and metal that
 the monitor adds counts toward the windows that hold the keep-out.
 
 Metal ECO
@@ -439,10 +439,10 @@ the net on each pin.
      - 2 sg13g2_inv_1, 2 sg13g2_nand2_1, 2 sg13g2_nor2_1, 2 sg13g2_buf_1, 2 sg13g2_sdfrbpq_1,
        1 sg13g2_slgcp_1, a clock buffer sg13g2_buf_2, 1 sg13g2_tiehi and 3 sg13g2_tielo
    * - clusters
-     - 96 on a 175.4 um grid (release 1.0)
+     - 96 on a 175.4 um grid (release 1.1)
    * - spare cells
      - 1,056 spare cells and 384 ties, with the 96 clock buffers on top; the spares and ties are
-       2.01% of the 71,721 cells (release 1.0, own checks)
+       2.01% of the 71,693 cells (release 1.1, own checks)
    * - reach
      - every cell site within 126.8 um of a cluster, against 150 um (same run)
    * - inputs

@@ -1111,7 +1111,7 @@ functional window (5 ns after the falling SCLK edge) must also carry; from a lea
 not both be met (run record "Fifth pass", section The SPI input window). The lead stays inside the 1.2 ns
 (3% of the shift period) by which port registers may stand off their clock's mean arrival: from
 the earliest tap alone the fifth pass read 1.63 ns once routed, and with the 0.7 ns lead the
-release 1.0 sign-off read 1.073 ns (run record "Release 1.0", section Sign-off). The SPI registers' own shift paths
+release 1.1 sign-off read 1.070 ns (run record "Release 1.1", section Sign-off). The SPI registers' own shift paths
 into the core registers take their hold delay instead, on crossings that the functional mode
 bounds at 8 ns. In the scan
 shift repair the ADC and SPI inputs carry the maximum input delay that makes the shift setup check

@@ -170,6 +170,15 @@ slack in that clock's group; "overall" includes the ``spi_cs_n`` crossing (revie
      - 0 router violations; electrical, clocks and antenna pass; drc and lvs not run
      - 3.08
      - final-sizing
+   * - release 1.1 (commit 73f7ded) from a clean checkout: diode-only fanout nets kept from repair_design, c2p pad pins sized, two last sizing rounds
+     - GDS, full sign-off (SIGNOFF OPEN: routing top_layer, a tool: row)
+     - -0.086 at global route; +0.043 (func and bist setup; sign-off, extracted); shift +0.185
+     - 0.00
+     - met in every mode at every corner (sign-off, +0.051)
+     - 0 after the full reroute (the incremental route stopped with GRT-0116)
+     - 0 router violations; drc, lvs, antenna, electrical and clocks pass; clock slew 131.45 ps; port skew in shift 1.070 ns
+     - 3.08
+     - release-1.1
 
 Other records: trial synthesis and the lane count (trial-synthesis), and the bench, mutants and
 coverage on the RTL (function-checks).

@@ -11,41 +11,39 @@ cells.
 
 ![routed design](runs/figures/final_release_1_0.png)
 
-The design is **not signed off**. Release 1.0 is commit b7a6546: `make signoff` ran on a clean
-checkout of it from an empty build folder in 245 minutes (`runs/2026-12-22-release-1.0.rst`).
-Its sign-off ends SIGNOFF FAIL: 25 checks pass, drc, lvs, antenna, hold in every mode at every
-corner, power, IR, bench, coverage, mutants and gatesim among them, and the project's own checks
-and the final-netlist tests pass. Open: func and bist setup at -0.821 ns (7 endpoints) and shift
-recovery at -0.036 ns (17 endpoints), one clock pin's slew at the typical corner (150.62 ps
-against 150), one pad input's slew (2.64 ns against 2.5, the electrical check, which fails), and
-the `routing.top_layer` item, a `tool:` row. All four are listed in `signoff/pending`. The flow
-since the release has fixes for the first three that were tried on a copy of the release's
-database and have not yet run from a clean checkout (see the open items).
+The design is **not signed off**. Release 1.1 is commit f4322e6: `make signoff` built its GDS in a
+clean checkout from an empty build folder, and its sign-off ends SIGNOFF OPEN
+(`runs/2026-12-23-release-1.1.rst`). All 28 checks that apply pass, drc, lvs, antenna, slack
+(setup and hold in every mode at every corner), electrical, clocks, power, IR, bench, coverage,
+mutants and gatesim among them, and the project's own checks and the final-netlist tests pass.
+The one open item is `routing.top_layer`, a `tool:` row in `signoff/pending`: the command counts
+the ports on the bond pads' TopMetal2 as routing above Metal5, and the project's `signal_layers`
+check stands in for it.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 120 MHz at the slow corner, hold at every corner | setup -0.821 ns in func and bist (7 endpoints, state port B's address and write data behind one eco buffer, 4.72 ns in all); shift recovery -0.036 ns (17 endpoints, the reset bypass); hold met in every mode at every corner (+0.051 ns) | release 1.0 sign-off (slack) |
-| electrical | Liberty and SDC limits on slew, capacitance and fanout at every corner | one pin over: `pad_scan_out_0/c2p` at 2.64 ns against 2.5 (slow); capacitance and fanout met | release 1.0 sign-off (electrical) |
-| clock trees | clock-pin slew within the bar, port registers near their clock's mean, SRAMs clocked about 0.5 ns early | slew 150.62 ps against 150 at 2 of 9,174 pins (typical corner); port skew 1.073 ns against 1.2 in shift; SRAM clock leads 0.52 to 0.64 ns | release 1.0 sign-off (clocks); release 1.0 run, clock tree stage |
+| core clock | 120 MHz at the slow corner, hold at every corner | setup +0.043 ns in func and bist (the sample buffer's count to the measurement's target block); shift +0.185 ns (recovery on the reset bypass); hold +0.051 ns, the worst of every mode at every corner | release 1.1 sign-off (slack) |
+| electrical | Liberty and SDC limits on slew, capacitance and fanout at every corner | no pin over in any mode at any corner (`pad_scan_out_0/c2p` now behind a buf_16) | release 1.1 sign-off (electrical) |
+| clock trees | clock-pin slew within the bar, port registers near their clock's mean, SRAMs clocked about 0.5 ns early | slew 131.45 ps against 150 (typical corner, worst of 9,174 pins); port skew 1.070 ns against 1.2 in shift; SRAM clock leads 0.52 to 0.64 ns | release 1.1 sign-off (clocks); release 1.0 run, clock tree stage (release 1.1's tree stage timed the same) |
 | placed timing | slow-corner WNS no worse than -0.42 ns before routing | +0.20 ns | fifth pass, placement (the release's placement inputs are the same) |
-| utilization | 52% at placement start | 52.0% of the core less the keep-out; 53.52% in the utilization check | fifth pass, global placement; release 1.0 own checks |
-| block processing | at most 4,864 core cycles a block | 4,303 cycles | release 1.0 sign-off, bench test=workload |
-| loop update | at most 32 cycles from state read to NCO words written | 29 cycles | release 1.0 sign-off, bench test=workload |
+| utilization | 52% at placement start | 52.0% of the core less the keep-out; 53.52% in the utilization check | fifth pass, global placement; release 1.1 own checks |
+| block processing | at most 4,864 core cycles a block | 4,303 cycles | release 1.1 sign-off, bench test=workload |
+| loop update | at most 32 cycles from state read to NCO words written | 29 cycles | release 1.1 sign-off, bench test=workload |
 | size | about 31,000 cells (estimate), NUM_LANES 3 to 5 | 48,737 logic cells at NUM_LANES = 3; by unit in the specification (52,453 with the hierarchy kept) | fifth pass, placement; scripts/size/unit_cells.sh |
-| scan | six chains balanced within 5% | six chains of 1,496 and 1,497 flops (8,980 scan flops); the shift simulation passes on the final netlist | release 1.0 run, final-netlist tests |
-| memory BIST | March C- on all eight SRAMs | RTL: 5,139 cycles from the synchronized bist_en to bist_done, as specified, with abort and restart checked per cycle (bench); stuck read bits raise bist_fail (extra bench). Final netlist: passes from the pins in 5,140 cycles, and a stuck bit in each of the eight SRAMs raises bist_fail | release 1.0 sign-off (bench); release 1.0 run, final-netlist tests |
-| bench quality | coverage 90%, mutants 26 of 30 and 14 of 20 | mutants pass at 93.3% (survivors 7 and 21, open items); coverage 98.7% of lines, 98.4% of branches; gatesim 20 of 20 | release 1.0 sign-off (bench, coverage, mutants, gatesim) |
-| power and IR drop | static drop at most 2% per rail at 1.25 times the workload | power 46.588 mW; VDD drop 4.19 mV (0.35%), fed at the six supply pads | release 1.0 sign-off (power, ir) |
-| current density | under 70% of the DC limit at 1.25 times the workload | 29.3% (VSS Metal1), every one of the solver's 1,990,990 segments placed on the supply shapes, node-to-node links included | release 1.0 sign-off's IR data, own current-density check |
-| antenna | no violation | none | release 1.0 sign-off (antenna) |
-| DRC and density | clean; every 800 um window at least 25% per metal, Metal5 at most 60% global and 75% a window | drc passes (2,923 s); 931 pad-exit markers inside black boxes are not counted; global densities were read on the fourth pass's GDS with the same fill (Metal2 to Metal5 44.7% to 53.4%) | release 1.0 sign-off (drc); fourth pass, drc run of its own |
-| LVS and routing | clean on the final GDS | LVS passes (SRAMs, pads and bond pads as black boxes); routing passes every item but the ports' top layer (a `tool:` row) | release 1.0 sign-off (lvs, routing) |
-| keep-out | no Metal1 to Metal5 in the process monitor's keep-out | no shape (and the check fails on a copy with a Metal3 box there) | release 1.0 run, keep-out check |
-| decap | in all free row space, at least 4% of placed cell area | 81.61% of placed cell area | release 1.0 own checks |
-| spare cells | about 2% of instances, a cluster within 150 um of every core point | 2.01%, every cell site within 126.8 um (points inside SRAMs up to 259.4 um) | release 1.0 own checks |
-| router | no violation after detailed routing | 0 after detailed routing, after each diode round and after each route repair and eco round | release 1.0 run |
+| scan | six chains balanced within 5% | six chains of 1,496 and 1,497 flops (8,980 scan flops); the shift simulation passes on the final netlist | release 1.1 run, final-netlist tests |
+| memory BIST | March C- on all eight SRAMs | RTL: 5,139 cycles from the synchronized bist_en to bist_done, as specified, with abort and restart checked per cycle (bench); stuck read bits raise bist_fail (extra bench). Final netlist: passes from the pins in 5,140 cycles, and a stuck bit in each of the eight SRAMs raises bist_fail | release 1.1 sign-off (bench); release 1.1 run, final-netlist tests |
+| bench quality | coverage 90%, mutants 26 of 30 and 14 of 20 | mutants 96.7% and 100% of the control draw (93.3% and 100% by the design's own bench alone, which binds at a release); the one survivor, 21, is proven equivalent at the loop update's outputs (`tests/formal`); coverage 98.7% of lines and 98.4% of branches (98.6% and 98.2% by the own bench alone); gatesim 20 of 20 | release 1.1 sign-off (bench, coverage, mutants, gatesim); `tests/formal/run.sh` |
+| power and IR drop | static drop at most 2% per rail at 1.25 times the workload | power 46.577 mW; VDD drop 4.18 mV (0.35%), VSS 3.07 mV (0.26%), fed at the six supply pads | release 1.1 sign-off (power, ir) |
+| current density | under 70% of the DC limit at 1.25 times the workload | 29.3% (VSS Metal1), every one of the solver's 1,989,913 segments placed on the supply shapes, node-to-node links included | release 1.1 sign-off's IR data, own current-density check |
+| antenna | no violation | none | release 1.1 sign-off (antenna) |
+| DRC and density | clean; every 800 um window at least 25% per metal, Metal5 at most 60% global and 75% a window | drc passes (3,429 s); 931 pad-exit markers inside black boxes are not counted; global densities were read on the fourth pass's GDS with the same fill (Metal2 to Metal5 44.7% to 53.4%) | release 1.1 sign-off (drc); fourth pass, drc run of its own |
+| LVS and routing | clean on the final GDS | LVS passes (SRAMs, pads and bond pads as black boxes); routing passes every item but the ports' top layer (a `tool:` row) | release 1.1 sign-off (lvs, routing) |
+| keep-out | no Metal1 to Metal5 in the process monitor's keep-out | no shape (and the check fails on a copy with a Metal3 box there) | release 1.1 run, keep-out check |
+| decap | in all free row space, at least 4% of placed cell area | 81.54% of placed cell area | release 1.1 own checks |
+| spare cells | about 2% of instances, a cluster within 150 um of every core point | 2.01%, every cell site within 126.8 um (points inside SRAMs up to 259.4 um) | release 1.1 own checks |
+| router | no violation after detailed routing | 0 after detailed routing, after each diode round and after each route repair, eco and sizing round | release 1.1 run |
 
 The runs are recorded in `runs/`, and `runs/index.rst` has the table of flow runs.
 
@@ -63,34 +61,16 @@ review finding or a failing test.
 
 ## Open items
 
-- Func and bist setup, -0.821 ns at 7 endpoints (release 1.0 sign-off). The eco's func round split
-  a net that was over the fanout limit of 8 only with its antenna diode counted, which sign-off
-  does not count, and its new `sg13g2_buf_1` drove 269 fF once routed (1.44 ns). The flow now keeps
-  such nets from `repair_design` and ends with two rounds that size cells and add no buffer of
-  their own (`5_3_eco_size` in func, `5_3_eco_size_shift` in shift). On a copy of the release's
-  database the two rounds took func and bist setup to +0.078 ns and shift recovery to +0.141 ns,
-  and the electrical, clocks and antenna checks passed (`signoff --only`; record "Final sizing
-  rounds on the release database"; drc and lvs not run on it).
-- Shift recovery, -0.036 ns at 17 endpoints (release 1.0 sign-off): the reset bypass from `rst_n`
-  to the meas collar's resets, bounded at 8 ns, lost 0.08 ns in the eco shift round's reroute. The
-  last rounds size with a setup margin of 0.1 ns (+0.141 ns on the copy).
-- Clock-pin slew at the typical corner, 150.62 ps against 150 at 2 pins (release 1.0 sign-off).
-  The flow times the slow and fast corners only; its last func round gives a larger driver to a
-  clock net whose register pins pass 200 ps at the slow corner (132.97 ps at typical on the copy).
-- The electrical check fails on one pin, `pad_scan_out_0/c2p`, at 2.64 ns against 2.5 (release 1.0
-  sign-off): the flow's driver sizing had passed over every pin of the pad cells, and now takes up
-  c2p (a buf_16 passed on the copy).
-- These fixes have not run from a clean checkout; the next release needs that run.
 - `routing.top_layer` is a `tool:` row: the command counts the 46 signal ports, which a padded die
-  carries on the bond pads' TopMetal2, as routing above Metal5 (tried again on the release 1.0
+  carries on the bond pads' TopMetal2, as routing above Metal5 (tried again on the release 1.1
   run, the same 46 nets). The project's `signal_layers` check stands in and finds no signal or
   clock wire or via above Metal5 in the final database.
 - The shift repair sessions give the ADC and SPI inputs a tighter maximum input delay of their own
   (`flow/shift_guard.tcl`), so that shift hold repair stays inside the functional window; sign-off
   reads the constraints unchanged.
 - An antenna net that the diode rounds do not mend costs a detailed route of the whole die a round
-  (three in each of the fifth pass's first two route repair rounds, and three in the release
-  run's shift round). A step that buffers such a net in the middle was tried as far as placement
+  (three in each of the fifth pass's first two route repair rounds, three in release 1.0's shift
+  round, and four in release 1.1's, which took 88 minutes). A step that buffers such a net in the middle was tried as far as placement
   and is not in the flow.
 - Mutant 21 (the CORDIC's `done` without its reset) survives the mutants check, and is equivalent
   at the loop update's outputs. A reset that meets `done` high leaves it high while the unit's
@@ -102,11 +82,10 @@ review finding or a failing test.
   and covers `NUM_LANES = 3` alone. The extra bench's `loop_reset` watcher, bound into
   `cordic_atan2`, catches the fault in a hierarchical simulation but has no instance to bind to in
   the mutants check's flattened one.
-- Mutant 7 (the sample buffer's read select ignores the band) survived in the release 1.0 run.
-  The extra bench's `loop_reset` run, added after the release, watches the sample buffers at
-  their pins (no two read on one core edge, 2,048 reads each in two blocks) and catches it in
-  `signoff run --only bench,mutants`; that run counts it for the extra bench, not for the design's
-  own bench (93.3% by the own bench alone).
+- Mutant 7 (the sample buffer's read select ignores the band) is caught only by the extra bench's
+  `loop_reset` run, which watches the sample buffers at their pins (no two read on one core edge,
+  2,048 reads each in two blocks). By the design's own bench alone, which binds at a release, the
+  mutants check reads 93.3% (release 1.1 sign-off), above its bar.
 - The BIST inside checks (macro-pin watcher, stuck read bits, the `bist_active` check) run in an
   extra bench, which counts for coverage and mutants but not for the bench check or gatesim.
   In the mutants check the `bist_active` watcher cannot bind and is skipped with a note.
@@ -115,14 +94,22 @@ review finding or a failing test.
 - The design is 48,737 logic cells at NUM_LANES = 3 (fifth pass, placement), against the plan's
   estimate of 31,000; the outline was set from the measured area at RTL freeze.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit b7a6546 (tag `release-1.0`). `make signoff SIGNOFF="signoff run
-signoff/doris.toml --record"` ran on a clean checkout of it, beside the project and with its
-build folder empty, from 21:18 UTC for 245 minutes: 3 h 9 min of flow, 49 minutes of sign-off and
-7 of own checks and netlist tests (`runs/2026-12-22-release-1.0.rst`). The figures in the table
-above, `runs/signoff.csv` and `signoff/pending` are that run's. Its verdict is SIGNOFF FAIL, so
-the release is not signed off; `make handoff` built every hand-off view from its final database.
+Release 1.1 is commit f4322e6 (tag `release-1.1`). `make signoff SIGNOFF="signoff run
+signoff/doris.toml --record"` ran on a clean checkout of commit 73f7ded, beside the project and
+with its build folder empty, from 02:18 UTC: 4 h 4 min of flow to the GDS. Its sign-off passed
+slack, clocks and electrical, which then failed only on their own stale pending rows, and was
+stopped. Commit f4322e6 takes those rows out and adds documents and the loop update's proof; it
+changes no flow or constraint file. After `git pull` to it, `make signoff` ran again in the same
+checkout, rebuilt nothing and ended SIGNOFF OPEN after 56 minutes of sign-off and 10 of own checks
+and netlist tests (`runs/2026-12-23-release-1.1.rst`). The figures in the table above and
+`runs/signoff.csv` are that run's, and `make handoff` built every hand-off view from its final
+database. Because of the `tool:` row the release is not signed off.
+
+Release 1.0 is commit b7a6546 (tag `release-1.0`), from the same kind of run on 2026-12-22
+(`runs/2026-12-22-release-1.0.rst`). It ended SIGNOFF FAIL on one pad input's slew, with func and
+bist setup, shift recovery and one clock pin's slew open.
 
 Every failing sign-off check has its row in `signoff/pending`.
 
