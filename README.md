@@ -9,7 +9,7 @@ input. A host reaches the registers and memories over SPI. The chip is one flat 
 `doris_chip`, with a 72-site pad ring on a 2.48 mm die, eight SRAM macros and about 47,400 logic
 cells.
 
-![routed design](runs/figures/final_release_1_0.png)
+![routed design](runs/figures/final_release_1_1.png)
 
 The design is **not signed off**. Release 1.1 is commit f4322e6: `make signoff` built its GDS in a
 clean checkout from an empty build folder, and its sign-off ends SIGNOFF OPEN
