@@ -1280,7 +1280,7 @@ and draw 10.75 mW, and the tree builder's dummy loads draw another 1.06 mW.
      - up to 1 mW
      - skew grows where the tree builder balanced with them
 
-The gate saving assumes that the enables are open in under 5% of cycles and that each of the 29
+The gate saving assumes that the enables are open in under 5% of cycles and that each of the
 new gates draws 2 uW with its drive buffer. The leaf figure rests on a trial on release 1.2's
 routed database, with the 1,128 leaves named ``clkbuf_leaf_*`` swapped in place on the same wiring
 (46.5 mW as released in that session, 43.3 mW with sg13g2_buf_4 and 41.8 mW with sg13g2_buf_2), so
@@ -1330,8 +1330,8 @@ bist and capture:
 - In shift every gated register is clocked. The gates that stood before revision B keep
   ``test_mode`` as their test enable.
 
-Revision B gates the registers below with 29 gates. The last column is the power that release
-1.2's breakdown gives for each group's holding bits (5.26 mW together), where the synthesized
+Revision B gates the registers below with 24 gates. The last column is the power that release
+1.2's breakdown gives for each group's holding bits (4.40 mW together), where the synthesized
 names differ (``access_data`` is ``meas_write_data``, ``posted_data`` is ``state_a_write_data``).
 Where a group has several load branches, its register takes the branch's data on the gated clock.
 
@@ -1351,12 +1351,6 @@ Where a group has several load branches, its register takes the branch's data on
      - a new request while idle
      - 1
      - 0.418
-   * - register port
-     - ``response_data``
-     - 64
-     - decode, register read, memory read returned
-     - 1
-     - 0.340
    * - register port
      - ``posted_data``, ``posted_address``, band and pass
      - 76
@@ -1441,24 +1435,6 @@ Where a group has several load branches, its register takes the branch's data on
      - host grant or table read
      - 1
      - 0.047
-   * - scheduler
-     - ``sram_write_data``
-     - 32
-     - host grant
-     - 1
-     - 0.168
-   * - sample buffer
-     - ``block_first_number``
-     - 23
-     - first sample of a block written
-     - 1
-     - 0.117
-   * - sample buffer
-     - ``block_number``, ``block_bank``, ``write_bank``
-     - 25
-     - block handed over
-     - 1
-     - 0.117
    * - sample buffer
      - ``block_count``
      - 32
@@ -1471,12 +1447,6 @@ Where a group has several load branches, its register takes the branch's data on
      - ``overrun_pulse``
      - 1
      - 0.168
-   * - pass sequencer
-     - ``pending_number``, ``pending_bank``
-     - 24
-     - ``block_ready``
-     - 1
-     - 0.117
    * - pass sequencer
      - ``block_cycles_max``
      - 16
@@ -1501,6 +1471,16 @@ the free-running clock (0.30 mW) before the gates were opened in reset. ``block_
 unit's target block and the pass sequencer's block count, and the gated branch's later clock put
 them on the worst setup paths (func -1.82 ns at global route in revision B's first pass, 0.77 ns
 of it the launch clock's lead over the capture clock); they hold 0.25 mW of the breakdown.
+``response_data`` in the register port, ``sram_write_data`` in the scheduler,
+``block_first_number`` and the hand-over registers (``block_number``, ``block_bank``,
+``write_bank``) in the sample buffer and ``pending_number`` with ``pending_bank`` in the pass
+sequencer were gated in the first two passes and are not: placement puts each of these groups on
+both sides of the measurement SRAM, whose pins face north and whose width of 785 um no vertical
+wire crosses (it blocks Metal1 to Metal4, and Metal5 runs east to west). Each gated subtree then
+reached round the SRAM's west end, the gates, their drive buffers and the balancing's delay cells
+sat in the pin-row field north of the SRAM, which was the densest field of pins on the die and the
+global route's worst congestion, and the sram_write_data group's clock crossed the SRAM four times
+(5.14 ns at the tree stage against a target of 3.49 ns). They hold 0.86 mW of the breakdown.
 ``target_block`` and the registers of mbist stay ungated by the rules above, and INTEG_BLOCKS and FE_GAIN are narrower than eight bits.
 
 Power grid

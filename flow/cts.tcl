@@ -77,22 +77,82 @@ proc crosses_sram {x1 y1 x2 y2} {
   }
   return 0
 }
-# a clock wire longer than repeater_pitch gets sg13g2_buf_8 repeaters along an L path (x first), so
-# that no clock wire crosses an sram unbuffered; returns the net that now reaches the load pin
+# a clock wire longer than repeater_pitch gets sg13g2_buf_8 repeaters at equal steps along its path,
+# so that no clock wire crosses an sram unbuffered; returns the net that now reaches the load pin.
+# The srams block Metal1 to Metal4 and Metal5 runs horizontally, so no wire crosses an sram from north
+# to south: a path whose vertical leg would cross one goes round the sram's nearer end instead. With
+# the plain L path (x first) the wire from clkbuf_3_5_0_core_clk_core_regs to its repeater beyond the
+# measurement sram took a global route of about 3.7 mm round the srams in revision B's second pass
+# (0.665 pF, 1.23 ns), which the balancing on placement estimates never saw, and func setup read
+# -1.24 ns at global route
+set sram_clearance [expr {round(12.0 * $dbu)}]
+set core_box [$block getCoreArea]
+proc vertical_block {x ya yb} {
+  set low [expr {min($ya, $yb)}]
+  set high [expr {max($ya, $yb)}]
+  foreach box $::sram_boxes {
+    if {$x > [$box xMin] && $x < [$box xMax] && $high > [$box yMin] && $low < [$box yMax]} {
+      return $box
+    }
+  }
+  return ""
+}
+proc clock_path {x1 y1 x2 y2} {
+  if {[vertical_block $x2 $y1 $y2] eq ""} {
+    return [list $x1 $y1 $x2 $y1 $x2 $y2]
+  }
+  if {[vertical_block $x1 $y1 $y2] eq ""} {
+    return [list $x1 $y1 $x1 $y2 $x2 $y2]
+  }
+  set box [vertical_block $x2 $y1 $y2]
+  set best ""
+  foreach xd [list [expr {[$box xMin] - $::sram_clearance}] [expr {[$box xMax] + $::sram_clearance}]] {
+    if {$xd < [$::core_box xMin] || $xd > [$::core_box xMax] || [vertical_block $xd $y1 $y2] ne ""} {
+      continue
+    }
+    set cost [expr {abs($x1 - $xd) + abs($x2 - $xd)}]
+    if {$best eq "" || $cost < $best_cost} {
+      set best $xd
+      set best_cost $cost
+    }
+  }
+  if {$best eq ""} {
+    puts "cts: no path round the sram from [expr {$x1 / $::dbu}] [expr {$y1 / $::dbu}] to [expr {$x2 / $::dbu}] [expr {$y2 / $::dbu}]"
+    return [list $x1 $y1 $x2 $y1 $x2 $y2]
+  }
+  incr ::detours
+  list $x1 $y1 $best $y1 $best $y2 $x2 $y2
+}
+proc path_length {path} {
+  set length 0
+  for {set i 0} {$i + 3 < [llength $path]} {incr i 2} {
+    lassign [lrange $path $i [expr {$i + 3}]] xa ya xb yb
+    set length [expr {$length + abs($xb - $xa) + abs($yb - $ya)}]
+  }
+  return $length
+}
+# the point at distance along the path
+proc path_point {path along} {
+  for {set i 0} {$i + 3 < [llength $path]} {incr i 2} {
+    lassign [lrange $path $i [expr {$i + 3}]] xa ya xb yb
+    set leg [expr {abs($xb - $xa) + abs($yb - $ya)}]
+    if {$along <= $leg || $i + 4 >= [llength $path]} {
+      set t [expr {$leg > 0 ? min(1.0, double($along) / $leg) : 0.0}]
+      return [list [expr {$xa + ($xb - $xa) * $t}] [expr {$ya + ($yb - $ya) * $t}]]
+    }
+    set along [expr {$along - $leg}]
+  }
+}
 set repeater_pitch [expr {round(200.0 * $dbu)}]
 set repeaters 0
+set detours 0
 proc repeat_clock {net x1 y1 load x2 y2 tag} {
+  set path [clock_path $x1 $y1 $x2 $y2]
+  set length [path_length $path]
   set points {}
-  set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
   set hops [expr {int(ceil(double($length) / $::repeater_pitch))}]
   for {set hop 1} {$hop < $hops} {incr hop} {
-    set along [expr {$hop * $length / $hops}]
-    if {$along <= abs($x2 - $x1)} {
-      lappend points [expr {$x1 + ($x2 > $x1 ? $along : -$along)}] $y1
-    } else {
-      set rest [expr {$along - abs($x2 - $x1)}]
-      lappend points $x2 [expr {$y1 + ($y2 > $y1 ? $rest : -$rest)}]
-    }
+    lappend points {*}[path_point $path [expr {double($hop) * $length / $hops}]]
   }
   if {![llength $points]} {
     return $net
@@ -177,7 +237,61 @@ foreach inst [$block getInsts] {
   }
 }
 puts "cts: $moved_buffers tree buffers moved to their loads' side of an sram, $repeated_inputs of them with repeaters on their input"
-puts "cts: $repeaters clock repeaters"
+
+# loads that a tree net's driver reaches only round an sram (registers of a gated subtree on both
+# sides of the measurement sram, say) get a buffer of their own at their centre, fed round the sram
+# with repeaters, so that the balancing below times that detour; left so, the global route takes it
+# unseen (60 such connections in the tree of revision B's second pass)
+set side_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "" || ![regexp {^sg13g2_(buf_|dlygate|slgcp_|lgcp_|mux2_)} [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] x1 y1
+  set far {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x2 y2
+    if {[vertical_block $x2 $y1 $y2] ne "" && [vertical_block $x1 $y1 $y2] ne ""} {
+      lappend far $iterm
+      set sum_x [expr {$sum_x + $x2}]
+      set sum_y [expr {$sum_y + $y2}]
+    }
+  }
+  if {![llength $far]} {
+    continue
+  }
+  incr side_buffers
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clkbuf_side_$side_buffers]
+  set side_net [odb::dbNet_create $block clknet_side_$side_buffers]
+  $side_net setSigType CLOCK
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $side_net
+  }
+  [$buffer findITerm X] connect $side_net
+  [$buffer findITerm A] connect $net
+  set centre_x [expr {round($sum_x / [llength $far])}]
+  set centre_y [expr {round($sum_y / [llength $far])}]
+  $buffer setLocation $centre_x $centre_y
+  $buffer setPlacementStatus PLACED
+  repeat_clock $net $x1 $y1 [$buffer findITerm A] $centre_x $centre_y side
+}
+puts "cts: $side_buffers tree nets with loads beyond an sram, each given a buffer on their side"
+puts "cts: $repeaters clock repeaters, $detours paths round an sram"
 detailed_placement
 improve_placement
 estimate_parasitics -placement

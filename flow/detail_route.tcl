@@ -9,7 +9,9 @@ set antenna_rounds [expr {[info exists ::env(ANTENNA_ROUNDS)] ? $::env(ANTENNA_R
 
 # signals on Metal2 to Metal5 (set_routing_layers), pin access on Metal1; the grid holds Metal5
 # over the srams and both top metals
-set route_options [list -output_drc build/flow/reports/route_drc.rpt -drc_report_iter_step 10 -verbose 1 \
+# the markers are written after every pass, so that a route that does not converge shows where it
+# stalls while it runs
+set route_options [list -output_drc build/flow/reports/route_drc.rpt -drc_report_iter_step 1 -verbose 1 \
   -droute_end_iter $route_iterations]
 detailed_route {*}$route_options
 

@@ -129,7 +129,6 @@ module pass_sequencer #(
     // block arrival while a block runs
     logic block_take;
     logic pending_count;
-    logic pending_number_clk;
 
     assign block_take = (state == IDLE) && pending;
     assign pending_count = pending && (state != IDLE) && (pending_cycles != 16'hFFFE);
@@ -146,18 +145,13 @@ module pass_sequencer #(
         end
     end
 
-    clock_gate u_pending_number_gate (
-        .clk         (clk),
-        .enable      (block_ready || !rst_n),
-        .test_enable (scan_en),
-        .gated_clk   (pending_number_clk)
-    );
-
-    always_ff @(posedge pending_number_clk or negedge rst_n) begin
+    // on the free-running clock: these registers lie on both sides of the measurement SRAM, and a
+    // gated subtree had to reach round it (see the specification's core power section)
+    always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pending_bank <= 1'b0;
             pending_number <= 23'd0;
-        end else begin
+        end else if (block_ready) begin
             pending_bank <= block_bank;
             pending_number <= block_number;
         end

@@ -214,7 +214,6 @@ module register_port #(
     logic request_new;
     logic response_load;
     logic access_clk;
-    logic response_clk;
 
     assign request_new = (state == IDLE) && (request_sync != request_seen);
     assign response_load = (state == DECODE) || (state == REGISTER) || ((state == READ_WAIT) && target_read_valid);
@@ -304,17 +303,12 @@ module register_port #(
     end
 
     // response word, cleared in decode and loaded by a register or memory read
-    clock_gate u_response_gate (
-        .clk         (clk),
-        .enable      (response_load || !rst_n),
-        .test_enable (scan_en),
-        .gated_clk   (response_clk)
-    );
-
-    always_ff @(posedge response_clk or negedge rst_n) begin
+    // on the free-running clock: its registers lie on both sides of the measurement SRAM, and a
+    // gated subtree had to reach round it
+    always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             response_data <= '0;
-        end else begin
+        end else if (response_load) begin
             case (state)
                 REGISTER: response_data <= {register_read_data, 32'd0};
                 READ_WAIT: begin

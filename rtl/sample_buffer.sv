@@ -127,30 +127,21 @@ module sample_buffer #(
     end
 
     logic block_first;
-    logic first_number_clk;
 
     assign block_first = write_strobe && (write_address == 9'd0);
 
-    // the new gates stay open in reset, so that a reset held from power-up, with no clock
-    // edge behind a closed gate, still reaches their registers in simulation
-    clock_gate u_first_number_gate (
-        .clk         (clk),
-        .enable      (block_first || !rst_n),
-        .test_enable (scan_en),
-        .gated_clk   (first_number_clk)
-    );
-
-    always_ff @(posedge first_number_clk or negedge rst_n) begin
+    // block_first_number and the hand-over registers keep the free-running clock: they lie on both
+    // sides of the measurement SRAM, and a gated subtree had to reach round it
+    always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             block_first_number <= 23'd0;
-        end else begin
+        end else if (block_first) begin
             block_first_number <= sample_count[31:9];
         end
     end
 
     // hand-over of a full block, or overrun
     logic hand_over;
-    logic hand_over_clk;
     logic block_count_clk;
     logic overrun_count_clk;
 
@@ -166,26 +157,21 @@ module sample_buffer #(
         end
     end
 
-    clock_gate u_hand_over_gate (
-        .clk         (clk),
-        .enable      (hand_over || !rst_n),
-        .test_enable (scan_en),
-        .gated_clk   (hand_over_clk)
-    );
-
-    always_ff @(posedge hand_over_clk or negedge rst_n) begin
+    always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             write_bank <= 1'b0;
             block_bank <= 1'b0;
             block_number <= 23'd0;
-        end else begin
+        end else if (hand_over) begin
             write_bank <= !write_bank;
             block_bank <= write_bank;
             block_number <= block_first_number;
         end
     end
 
-    // the counters follow the registered pulses one cycle later
+    // the counters follow the registered pulses one cycle later; the gates stay open in reset, so
+    // that a reset held from power-up, with no clock edge behind a closed gate, still reaches their
+    // registers in simulation
     clock_gate u_block_count_gate (
         .clk         (clk),
         .enable      (block_ready || !rst_n),

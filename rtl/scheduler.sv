@@ -155,7 +155,6 @@ module scheduler #(
 
     // address and write word on gated clocks
     logic address_clk;
-    logic write_data_clk;
 
     // the new gates stay open in reset, so that a reset held from power-up, with no clock
     // edge behind a closed gate, still reaches their registers in simulation
@@ -174,17 +173,12 @@ module scheduler #(
         end
     end
 
-    clock_gate u_write_data_gate (
-        .clk         (clk),
-        .enable      (host_grant || !rst_n),
-        .test_enable (scan_en),
-        .gated_clk   (write_data_clk)
-    );
-
-    always_ff @(posedge write_data_clk or negedge rst_n) begin
+    // on the free-running clock: these registers lie on both sides of the measurement SRAM, and a
+    // gated subtree had to reach round it
+    always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             sram_write_data <= 32'd0;
-        end else begin
+        end else if (host_grant) begin
             sram_write_data <= host_write_data;
         end
     end
