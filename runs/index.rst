@@ -200,5 +200,6 @@ slack in that clock's group; "overall" includes the ``spi_cs_n`` crossing (revie
 
 Other records: trial synthesis and the lane count (trial-synthesis), the bench, mutants and
 coverage on the RTL (function-checks), the global-route estimate against the extraction on
-release 1.2's databases (global-route-correlation), and the power breakdown of release 1.2
-(power-breakdown).
+release 1.2's databases (global-route-correlation), the power breakdown of release 1.2
+(power-breakdown), revision B's first two passes (revision-b-first-pass) and the second pass's
+netlist routed as far as its stall (revision-b-routing-stall).

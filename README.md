@@ -18,7 +18,9 @@ breakdown of release 1.2 (`runs/2026-12-23-power-breakdown.rst`): clock gates on
 registers of the core clock, clock-tree leaves sized to their load without dummy loads, and the
 spare flops behind their cluster's closed gate. **Release 2.0 is not built yet**, so revision B
 is not signed off and has no hand-off views. Its first two flow passes are recorded in
-`runs/2026-12-23-revision-b-first-pass.rst`; the table below gives what they measured.
+`runs/2026-12-23-revision-b-first-pass.rst`, and the second pass's netlist routed as far as its
+fourth detailed-routing pass, with what held it back, in
+`runs/2026-12-24-revision-b-routing-stall.rst`; the table below gives what they measured.
 
 The previous release is **release 1.2**, tag `release-1.2` (commit 2d8abbf). Its figures, records
 and README are that commit's; it is not signed off (SIGNOFF OPEN, the `routing.top_layer`
@@ -32,8 +34,9 @@ configuration.
 |---|---|---|---|
 | core power on the workload | at most 41.9 mW | 31.89 mW (first pass) and 32.22 mW (second pass) at the tree stage, placement parasitics and each netlist's own workload activity; release 1.2's tree stage read 46.29 mW the same way and its routed database 46.85 mW. Not yet measured after routing or by the sign-off | revision B first and second passes, `make stage_power` |
 | setup, func, global route | met after routing | first pass -1.82 ns at global route, on gated launch registers into `target_block` (three gates then taken out); second pass not routed | revision B first pass |
-| detailed route | no violation | first pass: 62 violations left after 20 passes (shorts and spacing, mostly Metal2), against 0 after 5 passes in release 1.2; the cause is not yet found | revision B first pass |
-| function | bench, coverage and mutants | bench 16 of 16, coverage 3 of 3 with the epoch edge bench, mutants 2 of 2 (first-pass RTL); bench and coverage pass on the second-pass RTL, whose mutants have not been rerun | `signoff --only lock,design,bench,coverage,mutants` on each RTL |
+| setup, func, global route (second pass) | met after routing | -1.245 ns, 20 endpoints, 1.63 ns of it clock skew: a core_clk tree wire crossing the measurement SRAM took a 0.665 pF detour that the tree's balancing never saw | second pass rebuilt on 2026-12-24, `flow/stage_timing.tcl` on `5_1_grt.odb` |
+| detailed route | no violation | first pass: 62 violations left after 20 passes (shorts and spacing, mostly Metal2), against 0 after 5 passes in release 1.2. Second pass: 27,556, 9,877, 8,777 and 1,902 after its first four passes (stopped), against 691 after the fourth in the first pass. Both passes put five gated groups on both sides of the measurement SRAM, whose gates, delay and hold cells filled the pin-row field north of it, the die's densest in pins and the global route's worst congestion; commit 38ec130 ungates those five groups (0.86 mW of the breakdown) and routes tree wires round the SRAMs | revision B first pass; second pass rebuilt on 2026-12-24 |
+| function | bench, coverage and mutants | second-pass RTL: bench 16 of 16, coverage 3 of 3, mutants 2 of 2. RTL of 38ec130 (24 new gates): bench 16 of 16, coverage 98.5% of lines and 98.2% of branches by the own bench, mutants 2 of 2 (93.3% and 100% by the own bench, survivor 21 as before) | `signoff --only bench,coverage` and `--only mutants` on each RTL |
 
 ## Release 1.2 (previous release)
 
@@ -92,6 +95,7 @@ review finding or a failing test.
 | e676bf0 | memory BIST: every collar has its own March C- sequencer and clock gate beside its SRAM, started by its own run level; only run, done and fail cross the die, registered at both ends | second-pass sign-off: setup -3.93 ns at the state B collar behind one clock gate whose tree spanned the die, and flat synthesis had merged the collars' equal `expect_value` registers into one; findings B1 to B7 of the BIST clocking review |
 | e70939f | revision B: ECO 1's RTL patch merged (CONTROL[3] EPOCH_FALLING) | release 1.2's function, now in the RTL |
 | aaeb6bf and later | revision B: 29 clock gates (scan_en as test enable, open in reset) on the core clock's holding registers, in the register port, register file, measurement unit, state ports, loop update, scheduler, sample buffer and pass sequencer | power breakdown of release 1.2: 1,920 free-running registers that hold draw 9.74 mW; the gated groups hold 5.26 mW of it (specification, Core power) |
+| 38ec130 | revision B: five of the 29 gates taken out again (`response_data`, the scheduler's `sram_write_data`, `block_first_number`, the hand-over registers, `pending_number`), their load conditions kept as enables; 24 new gates remain | the second pass's tree and routing: each group lies on both sides of the measurement SRAM, its gated subtree reached round the SRAM, and its clock cells crowded the die's densest pin field, where detailed routing stalled (`runs/2026-12-24-revision-b-routing-stall.rst`) |
 
 ## Open items
 
@@ -123,9 +127,10 @@ review finding or a failing test.
 - The BIST inside checks (macro-pin watcher, stuck read bits, the `bist_active` check) run in an
   extra bench, which counts for coverage and mutants but not for the bench check or gatesim.
   In the mutants check the `bist_active` watcher cannot bind and is skipped with a note.
-- Release 2.0 is not built: `make signoff` has not yet run as one command on revision B, and its
-  sign-off, own checks and netlist tests have not run on a revision B layout. The first pass
-  (32 new gates) and the second (29) are recorded with what they reached.
+- Release 2.0 is not built: `make signoff` has not yet run to its end as one command on revision
+  B, and its sign-off, own checks and netlist tests have not run on a revision B layout. The first
+  pass (32 new gates) and the second (29) are recorded with what they reached; neither routed
+  without violations.
 - Revision B's global route and its repairs use the extraction's own per-layer figures
   (`flow/route_rc.tcl`). They match the extracted worst slack on release 1.2's netlist within
   6 ps, but per endpoint they read chains of short nets up to 0.54 ns too slow and long nets up
