@@ -188,6 +188,18 @@ proc driver_location {net} {
   return {}
 }
 
+# a clock pad drives the wire to its root buffer itself: in the second pass a wire of about 900 um,
+# with the root buffer's stage at 0.31 ns at global route, where seven repeaters on a moved root
+# buffer's input took 1.26 ns at the tree stage in a trial on the netlist of 38ec130
+proc pad_driven {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set moved_buffers 0
 set repeated_inputs 0
 foreach inst [$block getInsts] {
@@ -231,68 +243,22 @@ foreach inst [$block getInsts] {
   set input [$inst findITerm A]
   set from [driver_location [$input getNet]]
   lassign [$inst getLocation] new_x new_y
-  if {[llength $from] && [crosses_sram {*}$from $new_x $new_y]} {
+  if {[llength $from] && [crosses_sram {*}$from $new_x $new_y] && ![pad_driven [$input getNet]]} {
     repeat_clock [$input getNet] {*}$from $input $new_x $new_y move
     incr repeated_inputs
   }
 }
 puts "cts: $moved_buffers tree buffers moved to their loads' side of an sram, $repeated_inputs of them with repeaters on their input"
 
-# loads that a tree net's driver reaches only round an sram (registers of a gated subtree on both
-# sides of the measurement sram, say) get a buffer of their own at their centre, fed round the sram
-# with repeaters, so that the balancing below times that detour; left so, the global route takes it
-# unseen (60 such connections in the tree of revision B's second pass)
-set side_buffers 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
-    continue
-  }
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    }
-  }
-  if {$driver eq "" || ![regexp {^sg13g2_(buf_|dlygate|slgcp_|lgcp_|mux2_)} [[[$driver getInst] getMaster] getName]]} {
-    continue
-  }
-  lassign [[$driver getInst] getLocation] x1 y1
-  set far {}
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    lassign [[$iterm getInst] getLocation] x2 y2
-    if {[vertical_block $x2 $y1 $y2] ne "" && [vertical_block $x1 $y1 $y2] ne ""} {
-      lappend far $iterm
-      set sum_x [expr {$sum_x + $x2}]
-      set sum_y [expr {$sum_y + $y2}]
-    }
-  }
-  if {![llength $far]} {
-    continue
-  }
-  incr side_buffers
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clkbuf_side_$side_buffers]
-  set side_net [odb::dbNet_create $block clknet_side_$side_buffers]
-  $side_net setSigType CLOCK
-  foreach iterm $far {
-    $iterm disconnect
-    $iterm connect $side_net
-  }
-  [$buffer findITerm X] connect $side_net
-  [$buffer findITerm A] connect $net
-  set centre_x [expr {round($sum_x / [llength $far])}]
-  set centre_y [expr {round($sum_y / [llength $far])}]
-  $buffer setLocation $centre_x $centre_y
-  $buffer setPlacementStatus PLACED
-  repeat_clock $net $x1 $y1 [$buffer findITerm A] $centre_x $centre_y side
-}
-puts "cts: $side_buffers tree nets with loads beyond an sram, each given a buffer on their side"
 puts "cts: $repeaters clock repeaters, $detours paths round an sram"
 detailed_placement
+# the repeaters keep their places on the path: improve_placement pulled them back towards the
+# straight line through the sram, and the legalizer then put them on both sides of it
+foreach tag [array names repeater_cells] {
+  foreach cell $repeater_cells($tag) {
+    $cell setPlacementStatus FIRM
+  }
+}
 improve_placement
 estimate_parasitics -placement
 
