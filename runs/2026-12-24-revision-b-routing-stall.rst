@@ -112,5 +112,47 @@ On the new RTL: bench 16 of 16, coverage 98.5% of lines and 98.2% of branches by
 own bench, survivor 21 as before; 808 s on two jobs). The mutants on the second pass's RTL
 (a8dd98b) also passed 2 of 2 (418 s on four jobs), survivor 21.
 
+A first release attempt, and the tree once more
+-----------------------------------------------
+
+``make signoff SIGNOFF="signoff run signoff/doris.toml --record"`` started at 04:27 UTC on a clean
+clone of commit 38ec130, beside the project, with its build folder linked to an empty folder under
+/var/cache. Its tree stage logged:
+
+=========================================  ===================================================
+Tree stage                                 First release attempt (38ec130)
+=========================================  ===================================================
+moved tree buffers, with repeaters         26, 14
+side buffers, repeaters, paths round       22, 95, 31
+core_clk after balancing round 1           2.09 to 5.36 ns, median 3.82, target 4.74
+core_clk after balancing round 3           4.00 to 5.28 ns, median 4.61, target 4.71
+delay cells                                1,092
+=========================================  ===================================================
+
+The side buffers moved the whole tree 1.3 ns later than the second pass's target of 3.40 ns, and
+the flow's own notes record that 0.75 ns more insertion delay broke the ADC inputs' hold in shift
+(the tester's edge is at the core_clk pad). The attempt was stopped in global routing, and
+``flow/cts.tcl`` was tried three ways on its ``3_3_detail_place.odb``, each on four threads:
+
+=================================================  =====================  =========================
+Tree                                               core_clk, round 3      repeaters, paths round
+=================================================  =====================  =========================
+as in 561b55b (no detour)                          3.78 to 4.29, 4.20     24, none
+detours, repeaters held in place, no side buffers  3.57 to 4.18, 4.05     33, 9
+the same, and no repeaters on a pad-driven input   3.19 to 3.85, 3.63     26, 8
+=================================================  =====================  =========================
+
+(registers' range and target in ns at the slow corner). In this netlist's tree the root buffer
+``clkbuf_0_core_clk_core`` is moved to (1171.7, 1413.7) um, and its input from the core_clk pad
+at (1351, 140) got seven repeaters, which took it from 0.514 to 1.771 ns; the pad drives that
+wire itself (in the second pass the root buffer's stage took 0.31 ns at global route). With the
+old tree code the repeaters lay on both sides of the measurement sram, because improve_placement
+pulled them towards the straight line through it. Commit ad9a2f2 keeps the third tree. Its tree
+still has 33 clock connections whose both L paths cross an sram, five of them across the
+measurement sram, which the global route will take round it unseen by the balancing.
+
+CI (``.ci/run`` with an empty HOME, ``MAKEFLAGS=THREADS=4``, on a clean clone of 38ec130) passed;
+it runs the flow only as far as the stitched placement, which ad9a2f2 does not change.
+
 Not done in this record: routed timing, power and sign-off of the second pass's netlist; the
 markers of its detailed route; the trial's timing after global-route repair.
