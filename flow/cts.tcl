@@ -433,6 +433,107 @@ foreach {clock mux} $muxes {
   lappend roots $clock [output_net $mux]
 }
 
+# a buffer of the free core_clk tree whose driver lies beyond an sram from it is fed round the sram
+# by the global route, unseen by the balancing (clknet_3_7_0_core_clk_core_regs: 0.69 pF and a
+# 1.12 ns stage at global route in the release attempt of ad9a2f2, the launch clock of its worst
+# func path 1.65 ns behind the capture clock). Such a buffer takes its input instead from the
+# nearest net of the same tree on its own side that arrives no later than its old input and at
+# most retap_window earlier, and whose driver has room under the kit's fanout limit of 8; the
+# balancing then delays it where it is early. Nets below the buffer itself are never taken
+set retap_window 1.0
+proc free_tree_nets {root} {
+  set nets {}
+  set pending [list $root]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf_|dlygate)} [[$inst getMaster] getName]]} {
+        set below [output_net $inst]
+        if {$below ne "NULL"} {
+          lappend pending $below
+        }
+      }
+    }
+  }
+  return $nets
+}
+proc net_loads {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+set retapped 0
+foreach net [free_tree_nets $core_root] {
+  if {[pad_driven $net]} {
+    continue
+  }
+  set from [driver_location $net]
+  if {![llength $from]} {
+    continue
+  }
+  lassign $from x1 y1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf_|dlygate)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x2 y2
+    if {[vertical_block $x2 $y1 $y2] eq "" || [vertical_block $x1 $y1 $y2] eq ""} {
+      continue
+    }
+    set needed [arrival $iterm]
+    set below [free_tree_nets [output_net $inst]]
+    set best ""
+    foreach candidate [free_tree_nets $core_root] {
+      if {$candidate eq $net || $candidate in $below || [pad_driven $candidate] || [net_loads $candidate] >= 8} {
+        continue
+      }
+      set location [driver_location $candidate]
+      if {![llength $location]} {
+        continue
+      }
+      lassign $location cx cy
+      if {[vertical_block $x2 $cy $y2] ne "" && [vertical_block $cx $cy $y2] ne ""} {
+        continue
+      }
+      set driver_iterm ""
+      foreach candidate_iterm [$candidate getITerms] {
+        if {[$candidate_iterm isOutputSignal]} {
+          set driver_iterm $candidate_iterm
+        }
+      }
+      set time [arrival $driver_iterm]
+      if {$time > $needed || $time < $needed - $::retap_window} {
+        continue
+      }
+      set distance [expr {abs($cx - $x2) + abs($cy - $y2)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $candidate
+        set best_distance $distance
+        set best_time $time
+      }
+    }
+    if {$best eq ""} {
+      puts "cts: [$inst getName] is fed across an sram and has no tap on its side"
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $best
+    incr retapped
+    puts [format "cts: %s fed from %s, %.0f um away, at %.2f ns for %.2f" [$inst getName] [$best getName] \
+      [expr {$best_distance / $dbu}] $best_time $needed]
+  }
+}
+puts "cts: $retapped tree buffers fed from their own side of an sram"
+detailed_placement
+estimate_parasitics -placement
+
 # the target is the 95th percentile of each clock's registers: the last few are left late rather than
 # delaying the whole tree for them
 foreach round {1 2 3} {
