@@ -154,5 +154,47 @@ measurement sram, which the global route will take round it unseen by the balanc
 CI (``.ci/run`` with an empty HOME, ``MAKEFLAGS=THREADS=4``, on a clean clone of 38ec130) passed;
 it runs the flow only as far as the stitched placement, which ad9a2f2 does not change.
 
+The second release attempt: tree, global and detailed route
+-----------------------------------------------------------
+
+``make signoff SIGNOFF="signoff run signoff/doris.toml --record"`` started again at 04:54 UTC on a
+clean clone of ad9a2f2 (build folder emptied). Its tree matched the third variant above (target
+3.63 ns, 26 repeaters, 8 paths round an sram). ``flow/stage_timing.tcl`` on a copy of its
+``5_1_grt.odb``::
+
+    5_1_grt func: setup WNS -1.040 ns, TNS -9.57 ns, 23 endpoints (slow); hold WNS 0.077 ns,
+    0 endpoints (fast), 0.165 ns, 0 endpoints (slow)
+
+The worst path is again ``host_read_data[17]`` to ``carr_freq_b[31]`` in the scheduler, its launch
+clock at 5.329 ns and the capture clock at 3.679 ns: ``clkbuf_3_7_0_core_clk_core_regs`` at
+(1652.6, 1001.7) um feeds ``clkbuf_4_14_0_core_clk_core_regs`` at (1743.8, 695.5), across the
+measurement sram, with 0.69 pF and a 1.12 ns stage at global route. The tree stage's moved-buffer
+rule does not see this case, since the buffer and its loads lie on the same side and only its
+driver is beyond the sram.
+
+Detailed routing converged: 26,117, 8,761, 7,722, 573, 140, 105, 75, 55, 53, 53, 38, 23, 22, 22,
+3, 3 and 0 markers after its 17 passes (05:20 to about 06:10 UTC on twelve threads), and the
+antenna round's route 2,324, 405, 311, 51, 20, 20 and 0 after its seven (to 06:32); six antenna
+nets were left to the route repair's diode rounds. The marker reports of the second and sixth
+passes put the stubborn markers in four 50 um squares: beside the measurement sram's west end
+(1300 to 1350 um in x, 800 to 900 um in y; shorts with VDD on Metal2 near the sram's supply pins,
+and on Metal3 to Metal5 at its north-west corner pins), and north of its pin row at (1450, 850) and
+(1650, 900) um (pin access at a balancing delay cell). The second pass's netlist had had 1,902
+markers after the fourth pass, this netlist 573.
+
+Trial: the tree buffer fed from its own side
+--------------------------------------------
+
+On the attempt's ``3_3_detail_place.odb`` (three threads), ``flow/cts.tcl`` of d542ac1 feeds a free
+core_clk tree buffer whose driver lies beyond an sram from the nearest net of the same tree on its
+own side that arrives no later than its old input and at most 1 ns earlier, with room under the
+fanout limit; 13 buffers were fed again (``clkbuf_4_14_0_core_clk_core_regs`` from a root repeater
+net 450 um away), and the balancing target read 3.61 ns. Its global route after the repairs::
+
+    5_1_grt func: setup WNS -0.161 ns, TNS -0.84 ns, 10 endpoints (slow); hold WNS 0.052 ns,
+    0 endpoints (fast), 0.248 ns, 0 endpoints (slow)
+
+This change came after the second attempt had started, so that attempt runs without it.
+
 Not done in this record: routed timing, power and sign-off of the second pass's netlist; the
 markers of its detailed route; the trial's timing after global-route repair.
