@@ -43,7 +43,11 @@ foreach net [$block getNets] {
 
 # decap fills every free site, so it leaves for the eco and comes back after it
 remove_fillers
-global_route -start_incremental
+# the incremental global route only guides the nets that this round touches, over a die that
+# detailed routing has finished, so it goes on where it finds congestion: in revision B's second
+# release attempt the shift round's hold repair stopped on GRT-0232 at its first move, right after a
+# detailed route that had ended with no marker
+global_route -start_incremental -allow_congestion
 
 # the nets that the eco changes or adds take an estimate, and the others keep their extracted
 # parasitics. Left unset, repair_design ran on wire load models (EST-0027): its new buffers' nets had
@@ -305,7 +309,7 @@ dict for {name net} $touched {
 }
 set tag [file tail $::env(REPAIR_OUTPUT)]
 puts "route repair, $tag ($mode): [dict size $touched] nets to route again"
-global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_$tag.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $flow_dir/reports/congestion_$tag.rpt
 
 # each detailed route reruns the router's passes over the whole die (about 20 minutes), so a round
 # that changed nothing routes nothing, and the diodes take a wider margin to settle in one round
