@@ -202,4 +202,5 @@ Other records: trial synthesis and the lane count (trial-synthesis), the bench, 
 coverage on the RTL (function-checks), the global-route estimate against the extraction on
 release 1.2's databases (global-route-correlation), the power breakdown of release 1.2
 (power-breakdown), revision B's first two passes (revision-b-first-pass) and the second pass's
-netlist routed as far as its stall (revision-b-routing-stall).
+netlist routed as far as its stall and the release attempts' trees (revision-b-routing-stall), and
+the routed power of the second release attempt (revision-b-routed).

@@ -1,0 +1,72 @@
+Revision B routed: power after detailed routing, and the route repair's stop
+==========================================================================
+
+The second release attempt (``make signoff SIGNOFF="signoff run signoff/doris.toml --record"`` on a
+clean clone of ad9a2f2, started 04:54 UTC; ``runs/2026-12-24-revision-b-routing-stall.rst`` gives
+its tree and routes) was the first revision B run to finish detailed routing without a marker. It
+stopped at 06:35 UTC in the route repair's shift round, so it gave no GDS and no sign-off. This
+record gives what its routed database measured and why it stopped.
+
+Routed timing
+-------------
+
+``flow/stage_timing.tcl`` on a copy of its ``5_3_route.odb``, with the extraction's parasitics::
+
+    5_3_route func: setup WNS -0.734 ns, TNS -4.76 ns, 8 endpoints (slow); hold WNS 0.003 ns,
+    0 endpoints (fast), 0.221 ns, 0 endpoints (slow)
+
+Its global route read -1.040 ns (23 endpoints) on the same netlist. The route repair's shift session
+read shift setup +0.49 ns and hold 0.00 ns at its start. Release 1.2's base had read func -0.992 ns
+at the same point, which its route repair took to +0.043 ns.
+
+Routed power
+------------
+
+``make stage_power STAGE=5_3_route`` in that clone: the sign-off's power check on the routed
+database, which simulates that netlist on the workload run for its activity and reads its own
+extraction at the typical corner::
+
+    PASS  power        5 of 5 items passed, 275 s
+    figures: power_mw=33.871
+
+33.871 mW is 12.7 mW (27%) below release 1.2's 46.578 mW and 8.0 mW under the 41.9 mW goal, before
+the route repair, the eco and sizing rounds and fill. The breakdown (``scripts/power/breakdown.py`` on the same activity and the sign-off's
+parasitics) totals 34.168 mW, 0.88% above the check:
+
+===================  ===============================  ==================================
+Class (mW)           Release 1.2 (ECO database)       Revision B, 5_3_route of ad9a2f2
+===================  ===============================  ==================================
+clock buffers        17.924 (3,810 cells)             10.501 (3,313 cells)
+clock gates          0.305 (154)                      0.347 (178)
+registers            22.341                           16.954
+combinational logic  4.029                            4.070
+repair buffers       0.716                            0.792
+hold buffers         0.256                            0.201
+sram macros          1.155                            1.155
+pads                 0.060                            0.085
+physical cells       0.060                            0.063
+total                46.848                           34.168
+===================  ===============================  ==================================
+
+The free-running registers that hold fell from 1,920 (9.74 mW) to 848 (4.25 mW). The leaves are
+1,500 sg13g2_buf_2 (3.18 mW), 168 sg13g2_buf_4 (0.68 mW) and 107 sg13g2_buf_8 (1.48 mW), where
+release 1.2 had 1,721 sg13g2_buf_8 leaves at 10.75 mW. By unit the lanes draw 14.99 mW, the shared
+clock tree 4.80 mW, the sample buffer 2.44 mW and each front end 2.2 to 2.3 mW.
+
+The route repair's stop
+-----------------------
+
+The shift round ran ``repair_design``, its driver sizing and setup repair, and then stopped at the
+first move of its hold repair::
+
+    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+    Error: route_repair.tcl, 229 GRT-0232
+
+The round's incremental global route only guides the nets that it touches, on a die that
+detailed routing had just finished with no marker; commit 8d6da97 lets it go on where it finds
+congestion (``-allow_congestion`` at its start and end). The same round was run again by hand in
+that clone with that change alone, on four threads: its hold repair inserted 17 hold buffers and
+found no hold violation left (shift hold +0.06 ns), and it routed 150 nets again.
+
+Not done: the route repair's func round, the eco and sizing rounds, fill, GDS, sign-off, own checks
+and netlist tests of this database.
