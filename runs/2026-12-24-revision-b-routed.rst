@@ -15,7 +15,19 @@ Routed timing
     5_3_route func: setup WNS -0.734 ns, TNS -4.76 ns, 8 endpoints (slow); hold WNS 0.003 ns,
     0 endpoints (fast), 0.221 ns, 0 endpoints (slow)
 
-Its global route read -1.040 ns (23 endpoints) on the same netlist. The route repair's shift session
+Global route against the routed database, every mode (``flow/stage_timing.tcl`` on copies of
+``5_1_grt.odb`` with the extraction-fitted estimate and of ``5_3_route.odb`` with the extraction):
+
+=====  =====================================  =====================================
+Mode   Global route: setup (slow), hold (fast)  Routed: setup (slow), hold (fast)
+=====  =====================================  =====================================
+func   -1.040 ns (23 endpoints), +0.077 ns    -0.734 ns (8 endpoints), +0.003 ns
+bist   -1.040 ns (23 endpoints), +0.077 ns    -0.734 ns (8 endpoints), +0.003 ns
+shift  +0.336 ns, +0.020 ns                    +0.488 ns, +0.003 ns
+=====  =====================================  =====================================
+
+The estimate read func 0.31 ns worse than the extraction here, where on release 1.2's netlist the
+platform's figures had read it 0.91 ns better (``runs/2026-12-23-global-route-correlation.rst``). The route repair's shift session
 read shift setup +0.49 ns and hold 0.00 ns at its start. Release 1.2's base had read func -0.992 ns
 at the same point, which its route repair took to +0.043 ns.
 
