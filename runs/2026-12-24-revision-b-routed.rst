@@ -1,5 +1,5 @@
 Revision B routed: power after detailed routing, and the route repair's stop
-==========================================================================
+============================================================================
 
 The second release attempt (``make signoff SIGNOFF="signoff run signoff/doris.toml --record"`` on a
 clean clone of ad9a2f2, started 04:54 UTC; ``runs/2026-12-24-revision-b-routing-stall.rst`` gives
@@ -18,13 +18,13 @@ Routed timing
 Global route against the routed database, every mode (``flow/stage_timing.tcl`` on copies of
 ``5_1_grt.odb`` with the extraction-fitted estimate and of ``5_3_route.odb`` with the extraction):
 
-=====  =====================================  =====================================
-Mode   Global route: setup (slow), hold (fast)  Routed: setup (slow), hold (fast)
-=====  =====================================  =====================================
-func   -1.040 ns (23 endpoints), +0.077 ns    -0.734 ns (8 endpoints), +0.003 ns
-bist   -1.040 ns (23 endpoints), +0.077 ns    -0.734 ns (8 endpoints), +0.003 ns
-shift  +0.336 ns, +0.020 ns                    +0.488 ns, +0.003 ns
-=====  =====================================  =====================================
+=====  =========================================  =========================================
+Mode   Global route: setup (slow), hold (fast)    Routed: setup (slow), hold (fast)
+=====  =========================================  =========================================
+func   -1.040 ns (23 endpoints), +0.077 ns        -0.734 ns (8 endpoints), +0.003 ns
+bist   -1.040 ns (23 endpoints), +0.077 ns        -0.734 ns (8 endpoints), +0.003 ns
+shift  +0.336 ns, +0.020 ns                       +0.488 ns, +0.003 ns
+=====  =========================================  =========================================
 
 The estimate read func 0.31 ns worse than the extraction here, where on release 1.2's netlist the
 platform's figures had read it 0.91 ns better (``runs/2026-12-23-global-route-correlation.rst``). The route repair's shift session
