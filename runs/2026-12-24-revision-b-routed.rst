@@ -78,7 +78,21 @@ The round's incremental global route only guides the nets that it touches, on a 
 detailed routing had just finished with no marker; commit 8d6da97 lets it go on where it finds
 congestion (``-allow_congestion`` at its start and end). The same round was run again by hand in
 that clone with that change alone, on four threads: its hold repair inserted 17 hold buffers and
-found no hold violation left (shift hold +0.06 ns), and it routed 150 nets again.
+found no hold violation left (shift hold +0.06 ns), and it routed 150 nets again: the router
+reached 0 markers, and check_antennas then found 8 nets for the diode rounds. The rerun was stopped
+there (07:40 UTC), in its first diode round, to leave the cores to the rehearsal below.
+
+Rehearsal of the release command on 8d6da97
+-------------------------------------------
+
+``make signoff SIGNOFF="signoff run signoff/doris.toml --record"`` started at 06:45 UTC on a clean
+clone of 8d6da97 (the tree fed from its own side, and the route repair's global route that goes on
+through congestion), beside the project and with an empty build folder. It cannot finish in the
+session that started it, and runs to show what the next release run will meet. Its tree stage
+fed 13 buffers from their own side (core_clk registers from 3.02 to 3.81 ns, target 3.61 ns, 831
+delay cells), and its global route read func worst slack -0.20 ns after the repairs (the flow's
+log, ``5_1_grt``). Its detailed route read 23,823, 7,412, 7,116, 614, 217 and 85 markers after its
+first six passes.
 
 Not done: the route repair's func round, the eco and sizing rounds, fill, GDS, sign-off, own checks
 and netlist tests of this database.
