@@ -91,8 +91,17 @@ through congestion), beside the project and with an empty build folder. It canno
 session that started it, and runs to show what the next release run will meet. Its tree stage
 fed 13 buffers from their own side (core_clk registers from 3.02 to 3.81 ns, target 3.61 ns, 831
 delay cells), and its global route read func worst slack -0.20 ns after the repairs (the flow's
-log, ``5_1_grt``). Its detailed route read 23,823, 7,412, 7,116, 614, 217 and 85 markers after its
-first six passes.
+log, ``5_1_grt``). Its detailed route read 23,823, 7,412, 7,116, 614, 217, 85, 58 and 57 markers after its
+first eight passes (06:58 to 08:04 UTC). The seventh and eighth passes took 5.6 and 16.3 minutes
+with their processor time equal to their elapsed time, so one worker alone was routing one spot:
+52 of the 57 markers after the seventh pass lie within 1329 to 1337 um in x and 816 to 845 um in
+y, along the measurement sram's west edge (x = 1332.3 um) just below and above its north-west
+corner, where its first pins in the north row are reached (``time_tag``, ``sample_count``,
+``host_meas_read_data`` and reset nets, shorts and spacing on Metal2 at x = 1331.4 um, and Metal5
+against a VDD strap at the corner). The second release attempt's stubborn markers lay in the same
+50 um square, and the second pass's densest markers beside it. A keep-out or partial blockage for
+cells, or a global-routing capacity cut, at that corner is the next thing to try; none has been
+run.
 
 Not done: the route repair's func round, the eco and sizing rounds, fill, GDS, sign-off, own checks
 and netlist tests of this database.

@@ -134,7 +134,15 @@ review finding or a failing test.
   without violations. Of two release attempts on 2026-12-24, the first (38ec130) was stopped at
   global route for its tree, and the second (ad9a2f2) routed without a marker and stopped in the
   route repair's shift round on GRT-0232, which commit 8d6da97 answers
-  (`runs/2026-12-24-revision-b-routed.rst`).
+  (`runs/2026-12-24-revision-b-routed.rst`). A rehearsal of the release command on 8d6da97 was
+  started in the same session and could not finish in it. Release 2.0 is to come from `make
+  signoff SIGNOFF="signoff run signoff/doris.toml --record"` on a clean checkout, started at the
+  beginning of a session.
+- Detailed routing spends its last passes on one spot at the measurement SRAM's north-west corner
+  (the first pins of its north row, beside the N-S traffic along its west edge): all three revision
+  B netlists routed this session left their stubborn markers there, and the rehearsal's seventh and
+  eighth passes took 5.6 and 16.3 minutes on it alone. No relief (cell keep-out or routing capacity
+  cut at that corner) has been tried yet.
 - Revision B's global route and its repairs use the extraction's own per-layer figures
   (`flow/route_rc.tcl`). They match the extracted worst slack on release 1.2's netlist within
   6 ps, but per endpoint they read chains of short nets up to 0.54 ns too slow and long nets up
