@@ -318,10 +318,12 @@ if {[dict size $touched] > 0} {
   detailed_route {*}$route_options
 }
 
-# diodes until the check finds none, at most three rounds
+# diodes until the check finds none, at most three rounds. The diodes' own global route goes on
+# through congestion too: in the rehearsal of 8d6da97 the shift round's first diode round marked
+# the guides congested, and the router then refused them (DRT-0352)
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
-  repair_antennas sg13g2_antennanp -ratio_margin 30
+  repair_antennas sg13g2_antennanp -ratio_margin 30 -allow_congestion
   detailed_route {*}$route_options
   incr rounds
 }
