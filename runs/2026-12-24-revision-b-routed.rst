@@ -101,7 +101,20 @@ corner, where its first pins in the north row are reached (``time_tag``, ``sampl
 against a VDD strap at the corner). The second release attempt's stubborn markers lay in the same
 50 um square, and the second pass's densest markers beside it. A keep-out or partial blockage for
 cells, or a global-routing capacity cut, at that corner is the next thing to try; none has been
-run.
+run. The route then reached 5, 5, 1, 1 and 0 markers (14 passes, to about 08:10), and the antenna
+round's route 2,296, 452, 294, 38 and 0 (to 08:35).
+
+The route repair's shift round began at shift setup +0.03 ns and hold +0.04 ns, inserted 25 buffers
+in its electrical repair and 6 hold buffers (no hold violation left), and routed its 109 touched
+nets to 0 markers; the incremental global route went through without GRT-0232. check_antennas then
+found 7 nets, and the first diode round stopped at 08:50::
+
+    [ERROR DRT-0352] Input route guides are congested.
+    Error: route_repair.tcl, 327 DRT-0352
+
+``repair_antennas`` routes its diodes' nets with the global router's own settings, which flagged
+the guides congested, and the detailed router refuses such guides. Commit 31ace14 gives the diode
+rounds ``-allow_congestion`` as well.
 
 Not done: the route repair's func round, the eco and sizing rounds, fill, GDS, sign-off, own checks
 and netlist tests of this database.
