@@ -104,6 +104,14 @@ cells, or a global-routing capacity cut, at that corner is the next thing to try
 run. The route then reached 5, 5, 1, 1 and 0 markers (14 passes, to about 08:10), and the antenna
 round's route 2,296, 452, 294, 38 and 0 (to 08:35).
 
+``flow/stage_timing.tcl`` on a copy of the rehearsal's ``5_3_route.odb``, with the extraction::
+
+    5_3_route func: setup WNS 0.147 ns, TNS 0.00 ns, 0 endpoints (slow); hold WNS 0.046 ns,
+    0 endpoints (fast), 0.206 ns, 0 endpoints (slow)
+
+so the tree fed from its own side met func setup and hold once routed, before any route repair,
+where the second attempt's routed database read -0.734 ns.
+
 The route repair's shift round began at shift setup +0.03 ns and hold +0.04 ns, inserted 25 buffers
 in its electrical repair and 6 hold buffers (no hold violation left), and routed its 109 touched
 nets to 0 markers; the incremental global route went through without GRT-0232. check_antennas then

@@ -33,7 +33,7 @@ configuration.
 | target | specification | measured | run |
 |---|---|---|---|
 | core power on the workload | at most 41.9 mW | 33.871 mW by the sign-off's power check on the routed database of ad9a2f2 (before route repair, eco and sizing rounds and fill), 27% below release 1.2's 46.578 mW: clock buffers 10.50 mW (release 1.2: 17.92), registers 16.95 mW (22.34). At the tree stage the first and second passes read 31.89 and 32.22 mW. Not yet measured on a final database or by a full sign-off | second release attempt, `make stage_power STAGE=5_3_route` (`runs/2026-12-24-revision-b-routed.rst`); first and second passes, `make stage_power` |
-| setup, func, routed | met after the route repair | -0.734 ns, 8 endpoints, on the routed database of ad9a2f2 (-1.040 ns at its global route); the tree of d542ac1 read -0.161 ns at global route on the same netlist in a trial | second release attempt, `flow/stage_timing.tcl` on `5_3_route.odb`; trial on its placed database |
+| setup, func, routed | met after the route repair | +0.147 ns setup and +0.046 ns hold (func, extracted) on the routed database of the rehearsal of 8d6da97, before any route repair; -0.734 ns (8 endpoints) on that of ad9a2f2, whose tree was not yet fed from its own side | rehearsal and second release attempt, `flow/stage_timing.tcl` on `5_3_route.odb` (`runs/2026-12-24-revision-b-routed.rst`) |
 | setup, func, global route | met after routing | first pass -1.82 ns at global route, on gated launch registers into `target_block` (three gates then taken out); second pass not routed | revision B first pass |
 | setup, func, global route (second pass) | met after routing | -1.245 ns, 20 endpoints, 1.63 ns of it clock skew: a core_clk tree wire crossing the measurement SRAM took a 0.665 pF detour that the tree's balancing never saw | second pass rebuilt on 2026-12-24, `flow/stage_timing.tcl` on `5_1_grt.odb` |
 | detailed route | no violation | ad9a2f2: 0 after 17 passes and 0 after the antenna round's 7 (six antenna nets left to the route repair). First pass: 62 violations left after 20 passes (shorts and spacing, mostly Metal2), against 0 after 5 passes in release 1.2. Second pass: 27,556, 9,877, 8,777 and 1,902 after its first four passes (stopped), against 691 after the fourth in the first pass. Both passes put five gated groups on both sides of the measurement SRAM, whose gates, delay and hold cells filled the pin-row field north of it, the die's densest in pins and the global route's worst congestion; commit 38ec130 ungates those five groups (0.86 mW of the breakdown) and routes tree wires round the SRAMs | revision B first pass; second pass rebuilt on 2026-12-24 |
@@ -134,8 +134,9 @@ review finding or a failing test.
   without violations. Of two release attempts on 2026-12-24, the first (38ec130) was stopped at
   global route for its tree, and the second (ad9a2f2) routed without a marker and stopped in the
   route repair's shift round on GRT-0232, which commit 8d6da97 answers
-  (`runs/2026-12-24-revision-b-routed.rst`). A rehearsal of the release command on 8d6da97 was
-  started in the same session and could not finish in it. Release 2.0 is to come from `make
+  (`runs/2026-12-24-revision-b-routed.rst`). A rehearsal of the release command on 8d6da97 routed
+  without a marker and met func timing once routed, and stopped in the route repair's first diode
+  round on DRT-0352, which commit 31ace14 answers. Release 2.0 is to come from `make
   signoff SIGNOFF="signoff run signoff/doris.toml --record"` on a clean checkout, started at the
   beginning of a session.
 - Detailed routing spends its last passes on one spot at the measurement SRAM's north-west corner
