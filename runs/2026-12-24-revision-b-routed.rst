@@ -122,7 +122,12 @@ found 7 nets, and the first diode round stopped at 08:50::
 
 ``repair_antennas`` routes its diodes' nets with the global router's own settings, which flagged
 the guides congested, and the detailed router refuses such guides. Commit 31ace14 gives the diode
-rounds ``-allow_congestion`` as well.
+rounds ``-allow_congestion`` as well. The shift round was run again by hand in the rehearsal's
+clone with that change alone (12 threads, 09:15 to 09:49 UTC): the touched nets' route read 2,202,
+1,384, 1,364, 15 and 0 markers, the first diode round's 760, 49, 33, 1, 1 and 0, the second's 141,
+37, 16 and 0, and check_antennas then found no net; the session wrote ``5_3_repair_shift.odb``
+and ended with status 0. The func round, the eco and sizing rounds, fill, GDS and sign-off were not
+run in this session.
 
-Not done: the route repair's func round, the eco and sizing rounds, fill, GDS, sign-off, own checks
-and netlist tests of this database.
+Not done: for either database, the route repair's func round, the eco and sizing rounds, fill, GDS,
+sign-off, own checks and netlist tests.

@@ -136,7 +136,8 @@ review finding or a failing test.
   route repair's shift round on GRT-0232, which commit 8d6da97 answers
   (`runs/2026-12-24-revision-b-routed.rst`). A rehearsal of the release command on 8d6da97 routed
   without a marker and met func timing once routed, and stopped in the route repair's first diode
-  round on DRT-0352, which commit 31ace14 answers. Release 2.0 is to come from `make
+  round on DRT-0352, which commit 31ace14 answers (the shift round rerun with it by hand ended
+  with 0 markers and no antenna). Release 2.0 is to come from `make
   signoff SIGNOFF="signoff run signoff/doris.toml --record"` on a clean checkout, started at the
   beginning of a session.
 - Detailed routing spends its last passes on one spot at the measurement SRAM's north-west corner
