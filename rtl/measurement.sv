@@ -57,6 +57,7 @@ module measurement #(
 
     typedef enum logic [1:0] {
         IDLE,
+        MARK,
         CHANNELS,
         HEADER
     } copy_state_t;
@@ -85,6 +86,10 @@ module measurement #(
     logic        lost_now;
 
     copy_state_t copy_state;
+    logic        record_marked;
+    logic [1:0]  records_unread;
+    logic [1:0]  unread_next;
+    logic        ack_taken;
     logic [2:0]  copy_lane;
     logic [1:0]  copy_word;
     logic [2:0]  copy_pass;
@@ -273,7 +278,14 @@ module measurement #(
         end
     end
 
-    assign own_data = (copy_state == HEADER) ? {epoch_count, time_tag} : lane_word;
+    // the header reads all ones from the first copy into the record until its own header is written
+    always_comb begin
+        case (copy_state)
+            MARK:    own_data = {64{1'b1}};
+            HEADER:  own_data = {epoch_count, time_tag};
+            default: own_data = lane_word;
+        endcase
+    end
 
     // host accesses go first, the copy has the rest of the pass to finish
     assign host_grant = host_request & ~bist_active;
@@ -281,13 +293,27 @@ module measurement #(
 
     logic copy_start;
     logic copy_step;
+    logic mark_write;
     logic header_write;
     logic copy_address_clk;
     logic epoch_count_clk;
 
     assign copy_start = pass_end & snapshot_arm;
     assign copy_step = (copy_state == CHANNELS) & own_issue;
+    assign mark_write = (copy_state == MARK) & own_issue;
     assign header_write = (copy_state == HEADER) & own_issue;
+
+    // records completed and not yet acknowledged; a completion wins over an acknowledgement
+    assign ack_taken = meas_ack & (records_unread != 2'd0);
+
+    always_comb begin
+        unread_next = records_unread;
+        if (header_write & ~ack_taken) begin
+            unread_next = (records_unread == 2'd2) ? 2'd2 : records_unread + 2'd1;
+        end else if (~header_write & ack_taken) begin
+            unread_next = records_unread - 2'd1;
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -295,16 +321,20 @@ module measurement #(
             copy_lane <= 3'd0;
             copy_word <= 2'd0;
             copy_pass <= 3'd0;
+            record_marked <= 1'b0;
             record_complete <= 1'b0;
+            records_unread <= 2'd0;
             meas_ready <= 1'b0;
         end else begin
             record_complete <= 1'b0;
             // a copy that the memory test held past the next pass end restarts with that pass
             if (copy_start) begin
-                copy_state <= CHANNELS;
+                copy_state <= record_marked ? CHANNELS : MARK;
                 copy_lane <= 3'd0;
                 copy_word <= 2'd0;
                 copy_pass <= pass_end_index;
+            end else if (mark_write) begin
+                copy_state <= CHANNELS;
             end else if (copy_step) begin
                 if (lane_valid) begin
                     lane_identity: assert ((lane_channel == {copy_lane[2:0], copy_pass[1:0]}) && (lane_band == copy_pass[2]));
@@ -325,11 +355,13 @@ module measurement #(
                 copy_state <= IDLE;
                 record_complete <= 1'b1;
             end
-            if (header_write) begin
-                meas_ready <= 1'b1;
-            end else if (meas_ack) begin
-                meas_ready <= 1'b0;
+            if (arm_now) begin
+                record_marked <= 1'b0;
+            end else if (mark_write) begin
+                record_marked <= 1'b1;
             end
+            records_unread <= unread_next;
+            meas_ready <= (unread_next != 2'd0);
         end
     end
 
@@ -406,7 +438,7 @@ module measurement #(
             sram_address <= host_address;
             sram_write_data <= host_write_data;
         end else begin
-            sram_address <= copy_address;
+            sram_address <= (copy_state == MARK) ? record_base : copy_address;
             sram_write_data <= own_data;
         end
     end

@@ -98,18 +98,16 @@ module sample_buffer #(
     logic [8:0]  pair_index [NUM_PAIRS];
     logic [15:0] pair_data [NUM_PAIRS];
 
-    // a sample pair is written when both bands have one, and dropped during bist
+    // a sample pair is taken when both bands have one. While bist runs the pair is counted and its
+    // address passed, but not written, so that time tags stay on the front ends' samples
     assign fifo_a_pop = fifo_a_valid && fifo_b_valid;
     assign fifo_b_pop = fifo_a_valid && fifo_b_valid;
-    assign write_strobe = fifo_a_valid && fifo_b_valid && !bist_active;
+    assign write_strobe = fifo_a_valid && fifo_b_valid;
     assign block_full = write_strobe && address_last;
 
     // front-end reset restarts the block but keeps the bank
     always_ff @(posedge clk or negedge fe_rst_n) begin
         if (!fe_rst_n) begin
-            write_address <= 9'd0;
-            address_last <= 1'b0;
-        end else if (bist_active) begin
             write_address <= 9'd0;
             address_last <= 1'b0;
         end else if (write_strobe) begin
@@ -205,7 +203,7 @@ module sample_buffer #(
     // the writer fills one bank while the sequencer reads the other
     always_comb begin
         for (int m = 0; m < 4; m++) begin
-            write_select[m] = write_strobe && (write_bank == m[0]);
+            write_select[m] = write_strobe && !bist_active && (write_bank == m[0]);
             read_select[m] = read_enable && (read_band == m[1]) && (read_bank == m[0]);
         end
     end

@@ -965,8 +965,12 @@
     check_measurement(2, 32'(samples_written(edge_2) - 8), 32'(samples_written(edge_2) + 1), 4, tag);
     reg_write(REG_MEAS_ACK, 32'd1);
     #(200.0);
+    if (meas_ready !== 1'b1)
+      fail("meas_ready fell on one MEAS_ACK after two records");
+    reg_write(REG_MEAS_ACK, 32'd1);
+    #(200.0);
     if (meas_ready !== 1'b0)
-      fail("meas_ready still high after MEAS_ACK");
+      fail("meas_ready still high after a MEAS_ACK for each record");
     status_expect_clean("after the epochs");
   endtask
 
