@@ -312,7 +312,7 @@ sample during the block that holds it, writes the channel words of record e mod 
    * - 3
      - Read record e mod 2 of the measurement memory (space 3, words 128(e mod 2) to
        128(e mod 2) + 127): the header, the channel words, then the header again. The record is
-       whole if both headers match.
+       whole if both headers match and are not all ones.
    * - 4
      - Write 1 to MEAS_ACK. ``meas_ready`` falls, unless the next record completed in the
        meantime, in which case it stays high for that record.
@@ -320,8 +320,8 @@ sample during the block that holds it, writes the channel words of record e mod 
 An epoch stays pending until its record is complete, which is within about two block times
 (85.3 us) after it arrives: the block that holds the tagged sample fills within 42.7 us and its passes end
 within 4,864 core cycles (40.5 us). An epoch that arrives while another is pending is dropped and
-sets STATUS.EPOCH_MISSED. The host must read a record before epoch e + 2 completes, because that
-epoch writes the same record.
+sets STATUS.EPOCH_MISSED. The host must read a record before epoch e + 2 begins to overwrite it
+at the end of the first pass of that epoch's block.
 
 Test mode
 =========

@@ -245,7 +245,8 @@ A write request issues on the rising edge of the last data bit, and a read reque
 edge of the last address bit (the 24th). The read data is loaded into the shift register before
 the first falling edge after the dummy byte, which launches its most significant bit. Bits that
 the host clocks after the end of the frame are ignored until ``spi_cs_n`` rises. A frame that
-``spi_cs_n`` ends early is discarded, and no request issues for it.
+``spi_cs_n`` ends before its request edge is discarded, and no request issues for it. A read frame
+ended after its 24th rising edge has issued its request, so a refused read still sets ERROR.
 
 Timing
 ------
@@ -385,12 +386,12 @@ zero. A write to a register marked RO alone is ignored.
      - MEAS_ACK
      - WO
      -
-     - [0] write 1 to drop ``meas_ready``, reads 0
+     - [0] write 1 to acknowledge one record, reads 0
    * - 0x12
      - SAMPLE_COUNT
      - RO
      - 0
-     - sample pairs written since chip reset
+     - sample pairs taken from the front ends since chip reset, BIST runs included
 
 W1C bits are cleared by writing 1 and kept by writing 0. ERROR is set by every refused access.
 REC_BUSY is high while a posted record write waits for its window. OVERRUN is set with every
@@ -478,7 +479,7 @@ A refused access sets STATUS.ERROR and has no other effect. A refused read retur
    * - Cause
      - Accesses refused
    * - TRACK_RESET is set
-     - every access to spaces 1 to 4
+     - every access to spaces 1 to 4, and a write to CHANNEL_ENABLE
    * - BIST is running (``bist_en`` high after its synchronizer)
      - every access to spaces 1 to 4
    * - a posted record write is still pending (REC_BUSY)
@@ -486,10 +487,11 @@ A refused access sets STATUS.ERROR and has no other effect. A refused read retur
        request to the state ports
    * - space 5 to 7, or command bits 3:0 not zero
      - the access
-   * - address outside the valid range of its space
+   * - address outside the valid range of its space (registers 0x13 to 0xFFFF included)
      - the access
 
-Register accesses are never refused, so the host can always read STATUS and clear TRACK_RESET.
+Reads and writes of registers 0x00 to 0x12 are never refused, except a CHANNEL_ENABLE write
+while TRACK_RESET is set, so the host can always read STATUS and clear TRACK_RESET.
 While ``rst_n`` is low the SPI port is held in reset and ignores SCLK.
 
 Front-end time origin
@@ -529,10 +531,11 @@ as below, or the order is free and either outcome is correct.
      - Order free. The read returns the word from before or after the other access. Outside the
        record's window, words of one record may belong to different passes.
    * - host read of a measurement record, against the next epoch
-     - Epoch e + 1 writes the other record of the ping-pong pair, so a host that reads record
-       e mod 2 before epoch e + 2 completes sees one epoch. The header is written last. If the
-       header read after the channel words matches the one read before, the record is whole.
-       Against a write of the same word by the measurement unit, the order is free.
+     - Epoch e + 1 writes the other record of the ping-pong pair. Epoch e + 2 overwrites record
+       e mod 2, whose header reads all ones from before its first channel word until its own
+       header is written last. If the header read after the channel words matches the one read
+       before and is not all ones, the record is whole. Against a write of the same word by the
+       measurement unit, the order is free.
    * - host write to the beacon table, against the scheduler's walk
      - Order free. The walk uses the new entry if the write lands before the walk reads that
        address, otherwise the old one until the next walk.
@@ -555,6 +558,12 @@ as below, or the order is free and either outcome is correct.
        epoch and drops none.
    * - epoch while the previous one is still pending
      - The new epoch is dropped and STATUS.EPOCH_MISSED is set.
+   * - epoch whose tagged sample lies in a block that FE_RESET or an overrun discards
+     - The epoch is dropped without a record and STATUS.EPOCH_MISSED is set. The next epoch
+       takes its number.
+   * - LOOP_GAINS write against a running loop update
+     - Order free for each of dump_shift, the carrier gains and the code gains, so one update
+       can mix old and new fields.
    * - block completed while the sequencer still reads the other bank
      - Overrun: the block is discarded, OVERRUN_COUNT increments, STATUS.OVERRUN is set, and the
        writer refills the same bank from address 0.

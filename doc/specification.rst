@@ -404,7 +404,8 @@ CODE_STATE[23:0] is {chip_count[9:0], lfsr[9:0], half, e, p, l}. BLOCKS counts t
 current integration. All sums are 32-bit signed. Every word has one writer at a time, as the
 write windows below ensure.
 
-A record is initialized with word 0 = {carr_freq, CODE_NOMINAL}, words 1 to 8 = 0, word 9 =
+A record is initialized with word 0 = {carr_freq, CODE_NOMINAL}, words 1 to 7 = 0, word 8 =
+{carr_freq, 32'b0}, word 9 =
 {32'b0, CODE_STATE = {10'b0, seed, 1'b0, 3'b000}, BLOCKS = 0} and word 10 =
 {beacon, seed, 13'b0, CODE_NOMINAL}, where seed = beacon + 1 (10 bits, never 0).
 
@@ -548,6 +549,9 @@ dump_shift [24:20].
 
    word 0 = {CARR_FREQ', CODE_FREQ'};  word 8 = {CARR_INTEG', CODE_INTEG'}
 
+CODE_NOMINAL in CODE_FREQ' is bits 31:0 of word 10, not the register, so a CODE_NOMINAL write
+reaches a channel at its next assignment.
+
 The CORDIC works in vectoring mode on 18-bit x and y (sign-extended inputs) with a 16-bit angle.
 ATAN[i] = round(atan(2^-i) / (2 pi) x 65536): 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41,
 20, 10, 5, 3, 1.
@@ -659,12 +663,14 @@ Measurement
 CONTROL.EPOCH_FALLING is set (see below). The epoch's time tag
 is the sample count of the next sample written, which is sample s of some block k. While block k
 runs, the measurement unit arms every lane to take a snapshot at index s in every pass, and after
-each pass it copies each active lane's snapshot into the record. The record is complete after
-pass 7 of block k. The header is then written, ``meas_ready`` rises and EPOCH_COUNT increments.
+each pass it copies each active lane's snapshot into the record. The first copy writes all ones
+to the record's header. The record is complete after pass 7 of block k. The header is then
+written, ``meas_ready`` rises and EPOCH_COUNT increments.
 
-``meas_ready`` stays high until the host writes MEAS_ACK or, if the next record completes first,
-stays high through it. An epoch that arrives while one is still pending is dropped and sets
-STATUS.EPOCH_MISSED.
+``meas_ready`` is high while a completed record has not been acknowledged. Each MEAS_ACK write
+acknowledges one record, so after two completions ``meas_ready`` stays high through the first
+MEAS_ACK and falls at the second. A completion in the cycle of a MEAS_ACK is counted first. An
+epoch that arrives while one is still pending is dropped and sets STATUS.EPOCH_MISSED.
 
 Epoch edge select
 -----------------
@@ -691,13 +697,16 @@ board starts with the sequence in the interface document, which discards that ep
 Scheduler
 =========
 
-When CONTROL.SCHED_EN is set, the scheduler acts after each completed measurement record and
-never before it, so a channel keeps its beacon until that epoch's measurement has been taken.
-It first releases every enabled channel whose beacon is no longer visible by clearing its enable.
-It then walks the beacon table from beacon 0 and assigns each visible beacon that no channel
-holds to the lowest free channel, until no channel is free. An assignment writes both records of
-the channel (bands A and B), each in its write window and through the reserved slots, and then
-sets the channel's enable. The initial carrier words are
+When CONTROL.SCHED_EN is set, the scheduler acts after each completed measurement record and never
+before it, so a channel keeps its beacon until that epoch's measurement has been taken. It first
+releases every enabled channel whose beacon is no longer visible by clearing its enable. It then
+walks the beacon table from beacon 0 and assigns each visible beacon that no channel holds to the
+lowest free channel, until no channel is free. After the record of epoch e both steps judge
+visibility at e + 1, the EPOCH_COUNT after that record. The scheduler releases, and counts as
+holding a beacon, only the enabled channels that it assigned. A channel that the host enabled is
+never released by it and holds no beacon for it, and an assigned channel that the host disabled is
+free. An assignment writes both records of the channel (bands A and B), each in its write window
+and through the reserved slots, and then sets the channel's enable. The initial carrier words are
 
 ::
 
@@ -1647,13 +1656,14 @@ synthesis cannot merge the collars' equal registers. A collar's clock gate is op
 level is high and for one edge after it falls, on which every collar register clears.
 
 The test takes ten operations per word. The 512-word macros finish last, and ``bist_done`` rises
-5,139 core cycles after the synchronized ``bist_en`` rises (42.8 us at 120 MHz).
-``bist_done`` stays high until ``bist_en`` falls, and ``bist_fail`` is high if any read mismatched.
-Both fall on the cycle after the synchronized ``bist_en`` falls and stay low through a restart
-until the new run ends. While BIST runs, and until four core cycles after the synchronized
-``bist_en`` falls, the functional units see their memories as busy and wait, and the register port
-refuses memory accesses. BIST is therefore run with TRACK_RESET set. Memory contents are undefined
-after BIST.
+5,139 core cycles after the synchronized ``bist_en`` rises (42.8 us at 120 MHz). ``bist_done``
+stays high until ``bist_en`` falls, and ``bist_fail`` is high if any read mismatched. Both fall on
+the cycle after the synchronized ``bist_en`` falls and stay low through a restart until the new run
+ends. While BIST runs, and until four core cycles after the synchronized ``bist_en`` falls, the
+functional units see their memories as busy and wait, and the register port refuses memory
+accesses. BIST is therefore run with TRACK_RESET set. Memory contents are undefined after BIST. The
+block writer goes on taking, counting and addressing sample pairs while BIST runs but writes none,
+so SAMPLE_COUNT and the time tags stay on the front ends' samples.
 
 Spare cells
 -----------
