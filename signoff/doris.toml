@@ -30,6 +30,15 @@ inc = ["$bench/tb"]
 timescale = "1ns/1ps"
 plusargs = ["+test=track_reset_set", "+test=track_reset_clear"]
 
+# a record read header, word 1, header while epoch e + 2 overwrites it, one MEAS_ACK after two
+# records, and SAMPLE_COUNT and a snapshot after a BIST run with the samples arriving
+[[extra_bench]]
+top = "measurement_tb"
+files = ["$bench/tb/doris_reference.sv", "$bench/tb/measurement_tb.sv"]
+inc = ["$bench/tb"]
+timescale = "1ns/1ps"
+plusargs = ["+test=record_overwrite", "+test=ack_per_record", "+test=bist_sample_count", "+test=bist_snapshot"]
+
 # pad cells' own timing views
 [[corner]]
 name = "slow_1p08V_125C"
