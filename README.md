@@ -97,6 +97,7 @@ review finding or a failing test.
 | e70939f | revision B: ECO 1's RTL patch merged (CONTROL[3] EPOCH_FALLING) | release 1.2's function, now in the RTL |
 | aaeb6bf and later | revision B: 29 clock gates (scan_en as test enable, open in reset) on the core clock's holding registers, in the register port, register file, measurement unit, state ports, loop update, scheduler, sample buffer and pass sequencer | power breakdown of release 1.2: 1,920 free-running registers that hold draw 9.74 mW; the gated groups hold 5.26 mW of it (specification, Core power) |
 | 38ec130 | revision B: five of the 29 gates taken out again (`response_data`, the scheduler's `sram_write_data`, `block_first_number`, the hand-over registers, `pending_number`), their load conditions kept as enables; 24 new gates remain | the second pass's tree and routing: each group lies on both sides of the measurement SRAM, its gated subtree reached round the SRAM, and its clock cells crowded the die's densest pin field, where detailed routing stalled (`runs/2026-12-24-revision-b-routing-stall.rst`) |
+| a1bc053 | measurement unit: a record's header reads all ones from the first copy of a new epoch into it until its own header; `meas_ready` follows a count of completed, unacknowledged records; sample buffer: pairs taken while BIST runs are counted and addressed, only their writes held off | three faults with legal input, each held by a run of the extra bench `measurement_tb` that fails on 1d32be4: a record torn by epoch e + 2 passed the documented header check, one MEAS_ACK dropped a second completed record, and a BIST run with samples arriving left SAMPLE_COUNT, and every later time tag and snapshot, behind the front ends' samples |
 
 ## Open items
 
@@ -159,6 +160,10 @@ review finding or a failing test.
   runs in the coverage and mutants checks only, never on a netlist; its two one-cycle faults
   (`tests/cases/bench`) are run by hand, because the faults check does not count a failing extra
   bench; and placing a pad change on an exact core edge relies on simulation without delays.
+- The measurement bench's runs leave some faults unseen (`tests/cases/bench/README.rst`): a
+  snapshot misplaced by fewer than about six samples after BIST, a MEAS_ACK on the cycle of a
+  completion, and three records completed unacknowledged. Like the other extra benches it runs in
+  the coverage and mutants checks only, never on a netlist.
 - The four-state behaviour of the new clock gates with an unknown enable has been checked on the
   RTL and the synthesized netlist (`reset_xcheck.py`), not yet on a final netlist.
 - The spare-cell target read literally (every core point) cannot be met beside the beacon SRAM in
@@ -249,7 +254,7 @@ in flow/handoff, beside their generators.
 |---|---|
 | rtl/ | SystemVerilog, one module per file; top `doris_chip`, core `doris_core` (revision B) |
 | eco/epoch_edge_select/ | the bench patch of ECO 1 (release 1.2), applied to a copy of tb/ for every bench run |
-| tb/ | the self-checking top-level testbench and its vectors, the BIST bench that watches the memories and the BIST controller from inside, and the epoch edge bench (`epoch_edge_tb`); both extra benches run in the coverage and mutants checks |
+| tb/ | the self-checking top-level testbench and its vectors, the BIST bench that watches the memories and the BIST controller from inside, the epoch edge bench (`epoch_edge_tb`) and the measurement bench (`measurement_tb`); the three extra benches run in the coverage and mutants checks |
 | model/ | the bit-exact reference model and the vector generator |
 | constraints/ | SDC by mode: func, shift, bist |
 | flow/ | ORFS synthesis settings and the project's Tcl stages |
