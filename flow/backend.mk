@@ -96,10 +96,17 @@ $(FLOW)/5_3_eco_size_shift.odb: $(FLOW)/5_3_eco_size_slow.spef flow/route_repair
 	REPAIR_MODE=shift REPAIR_FINAL=1 REPAIR_INPUT=5_3_eco_size REPAIR_PARASITICS=5_3_eco_size REPAIR_OUTPUT=5_3_eco_size_shift \
 	  $(ROUTE_OPENROAD) flow/route_repair.tcl 2>&1 | tee $(LOGS)/5_3_eco_size_shift.log
 
-# ROUTE_REPAIR=0 fills the routed database as it is, ROUTE_REPAIR=shift after the shift round alone
-# and ROUTE_REPAIR=repair after both route repair rounds without the eco
+# one sizing round in func straight after the route repair, without the eco: each round routes the
+# die's first passes again (about 30 minutes in release 2.0's run)
+$(FLOW)/5_3_repair_size.odb: $(FLOW)/5_3_repair_slow.spef flow/route_repair.tcl flow/size_up.tcl flow/mend_hold.tcl
+	REPAIR_MODE=func REPAIR_FINAL=1 REPAIR_INPUT=5_3_repair REPAIR_PARASITICS=5_3_repair REPAIR_OUTPUT=5_3_repair_size \
+	  $(ROUTE_OPENROAD) flow/route_repair.tcl 2>&1 | tee $(LOGS)/5_3_repair_size.log
+
+# ROUTE_REPAIR=0 fills the routed database as it is, ROUTE_REPAIR=shift after the shift round alone,
+# ROUTE_REPAIR=repair after both route repair rounds without the eco, and ROUTE_REPAIR=size after
+# them and the sizing round above
 ROUTE_REPAIR ?= 1
-FILL_INPUT = $(if $(filter 1,$(ROUTE_REPAIR)),5_3_eco_size_shift,$(if $(filter repair,$(ROUTE_REPAIR)),5_3_repair,$(if $(filter shift,$(ROUTE_REPAIR)),5_3_repair_shift,5_3_route)))
+FILL_INPUT = $(if $(filter 1,$(ROUTE_REPAIR)),5_3_eco_size_shift,$(if $(filter size,$(ROUTE_REPAIR)),5_3_repair_size,$(if $(filter repair,$(ROUTE_REPAIR)),5_3_repair,$(if $(filter shift,$(ROUTE_REPAIR)),5_3_repair_shift,5_3_route))))
 fill: $(FLOW)/5_4_fill.odb
 $(FLOW)/5_4_fill.odb: $(FLOW)/$(FILL_INPUT).odb flow/fill.tcl
 	FILL_INPUT=$(FILL_INPUT) $(BACKEND_OPENROAD) flow/fill.tcl 2>&1 | tee $(LOGS)/5_4_fill.log
@@ -126,7 +133,7 @@ check_keepout: $(FLOW)/6_final.gds $(FLOW)/6_final.def flow/keepout.py
 	  -rd bad_file=$(FLOW)/keepout_metal3.gds -r flow/keepout.py
 	! $(KLAYOUT) -zz -rd gds_file=$(FLOW)/keepout_metal3.gds -rd def_file=$(FLOW)/6_final.def -r flow/keepout.py
 
-backend: cts spares global_route decap detail_route $(if $(filter 1 repair,$(ROUTE_REPAIR)),route_repair) $(if $(filter 1,$(ROUTE_REPAIR)),eco) fill final gds final_picture
+backend: cts spares global_route decap detail_route $(if $(filter 1 repair size,$(ROUTE_REPAIR)),route_repair) $(if $(filter 1,$(ROUTE_REPAIR)),eco) fill final gds final_picture
 
 # hand-off views from the final database, each in a session of its own on one thread and at most
 # four side by side; the pad list and the spare-cell map are committed beside their scripts

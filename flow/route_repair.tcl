@@ -192,30 +192,38 @@ size_up_drivers 0.2 $dont_use_cells
 
 # clock-pin slew: sign-off's bar is 150 ps at the typical corner, which the flow does not time. A lane
 # register read 212 ps at the slow corner for 150.6 at typical (release run), so a clock net whose
-# registers pass 200 ps at the slow corner gets the next larger driver
+# registers pass 200 ps at the slow corner gets a larger driver, a size at a time until it passes:
+# release 2.0's one sizing round left a buf_4 at 371.5 ps typical, where one size was not enough
 proc size_clock_drivers {bar dont_use} {
-  set drivers [dict create]
-  foreach pin [all_registers -clock_pins] {
-    if {[string match spare_* [get_full_name $pin]] || [get_property $pin slew_max] <= $bar} {
-      continue
+  foreach step {1 2 3} {
+    set drivers [dict create]
+    foreach pin [all_registers -clock_pins] {
+      if {[string match spare_* [get_full_name $pin]] || [get_property $pin slew_max] <= $bar} {
+        continue
+      }
+      set net [get_nets -of_objects $pin]
+      set driver [get_pins -of_objects $net -filter "direction == output"]
+      if {[llength $driver] != 1} {
+        error "size_clock_drivers: [get_full_name $pin] has no single driver"
+      }
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] [get_full_name $pin]
     }
-    set net [get_nets -of_objects $pin]
-    set driver [get_pins -of_objects $net -filter "direction == output"]
-    if {[llength $driver] != 1} {
-      error "size_clock_drivers: [get_full_name $pin] has no single driver"
+    set sized 0
+    dict for {inst_name pin_name} $drivers {
+      set inst [get_cells [string map {[ \\[ ] \\]} $inst_name]]
+      set master [get_property [get_lib_cells -of_objects $inst] name]
+      set larger [next_size $master $dont_use]
+      if {$larger eq ""} {
+        puts "size_clock_drivers: $inst_name ($master) has no larger size for $pin_name"
+        continue
+      }
+      replace_cell $inst $larger
+      puts "size_clock_drivers: $inst_name $master -> $larger for $pin_name"
+      incr sized
     }
-    dict set drivers [get_full_name [get_cells -of_objects $driver]] [get_full_name $pin]
-  }
-  dict for {inst_name pin_name} $drivers {
-    set inst [get_cells [string map {[ \\[ ] \\]} $inst_name]]
-    set master [get_property [get_lib_cells -of_objects $inst] name]
-    set larger [next_size $master $dont_use]
-    if {$larger eq ""} {
-      puts "size_clock_drivers: $inst_name ($master) has no larger size for $pin_name"
-      continue
+    if {!$sized} {
+      break
     }
-    replace_cell $inst $larger
-    puts "size_clock_drivers: $inst_name $master -> $larger for $pin_name"
   }
 }
 if {$final} {
