@@ -197,6 +197,15 @@ slack in that clock's group; "overall" includes the ``spi_cs_n`` crossing (revie
      - 0 router markers; ECO drc, lvs, frozen and goals pass (no cell added, removed, moved or resized, 37 nets rerouted); masks Metal1 to Metal5 and Via1 to Via4
      - 3.08
      - release-1.2
+   * - release 2.0 run: clean checkout of a1bc053, route repair stopped after its func round, sign-off after a pull to dbe9b8e
+     - GDS, SIGNOFF FAIL (clocks: 5 clock pins over 150 ps; drc: 2 NW.b1; routing top_layer, a tool: row)
+     - +0.059 (func and bist setup, sign-off), shift +0.848
+     - 0.00
+     - +0.054 (sign-off)
+     - 0
+     - 0 router markers; drc 2 NW.b1 markers, lvs passes
+     - 3.08
+     - release-2.0
 
 Other records: trial synthesis and the lane count (trial-synthesis), the bench, mutants and
 coverage on the RTL (function-checks), the global-route estimate against the extraction on

@@ -9,18 +9,24 @@ input. A host reaches the registers and memories over SPI. The chip is one flat 
 `doris_chip`, with a 72-site pad ring on a 2.48 mm die, eight SRAM macros and about 47,000 logic
 cells.
 
-![routed design, release 1.2](runs/figures/final_release_1_2.png)
+![routed design, release 2.0 run](runs/figures/final_release_2_0.png)
 
 The main branch holds **revision B**: release 1.2's function, with CONTROL[3] EPOCH_FALLING now in
 the RTL, implemented again for at most 41.9 mW of core power on the testbench's workload, 10%
 below release 1.2's 46.578 mW (specification, section Core power). Its levers come from the power
 breakdown of release 1.2 (`runs/2026-12-23-power-breakdown.rst`): clock gates on the holding
 registers of the core clock, clock-tree leaves sized to their load without dummy loads, and the
-spare flops behind their cluster's closed gate. **Release 2.0 is not built yet**, so revision B
-is not signed off and has no hand-off views. Its first two flow passes are recorded in
-`runs/2026-12-23-revision-b-first-pass.rst`, and the second pass's netlist routed as far as its
-fourth detailed-routing pass, with what held it back, in
-`runs/2026-12-24-revision-b-routing-stall.rst`; the table below gives what they measured.
+spare flops behind their cluster's closed gate. The RTL of commit a1bc053 also mends three
+measurement faults (the RTL freeze table below).
+
+**The release 2.0 run is not signed off.** It ran on a clean checkout of a1bc053 and ended
+**SIGNOFF FAIL** on two checks (27 passed). Clocks: five clock pins of the core clock read up to
+371.5 ps of slew at the typical corner against 150 ps. DRC: two NW.b1 markers. `routing.top_layer`
+stays open as the `tool:` row. Its own netlist BIST test also fails (Open items). The run stopped the route repair after its func round, without the eco and sizing
+rounds, to finish in one session. Four of the five pins hang on one gated leaf net whose buffer
+reaches loads 170 um apart, which sizing alone does not mend (a trial sizing round took its buffer
+to the largest size, and the pin still read over the flow's bar). The record is
+`runs/2026-12-24-release-2.0.rst`. No release tag was set.
 
 The previous release is **release 1.2**, tag `release-1.2` (commit 2d8abbf). Its figures, records
 and README are that commit's; it is not signed off (SIGNOFF OPEN, the `routing.top_layer`
@@ -28,16 +34,33 @@ and README are that commit's; it is not signed off (SIGNOFF OPEN, the `routing.t
 (build/release-1.2, about five hours), since main no longer carries ECO 1's scripts or its sign-off
 configuration.
 
-## Revision B so far
+## Release 2.0 run
+
+Every figure is from the release 2.0 run: `make gds` on a clean checkout of a1bc053 with the route
+repair stopped after its func round (`ROUTE_REPAIR=repair`), then `make signoff ROUTE_REPAIR=repair
+SIGNOFF="signoff run signoff/doris.toml --record"` in the same checkout at dbe9b8e, whose sign-off
+is named "sign-off" below.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core power on the workload | at most 41.9 mW | 33.871 mW by the sign-off's power check on the routed database of ad9a2f2 (before route repair, eco and sizing rounds and fill), 27% below release 1.2's 46.578 mW: clock buffers 10.50 mW (release 1.2: 17.92), registers 16.95 mW (22.34). At the tree stage the first and second passes read 31.89 and 32.22 mW. Not yet measured on a final database or by a full sign-off | second release attempt, `make stage_power STAGE=5_3_route` (`runs/2026-12-24-revision-b-routed.rst`); first and second passes, `make stage_power` |
-| setup, func, routed | met after the route repair | +0.147 ns setup and +0.046 ns hold (func, extracted) on the routed database of the rehearsal of 8d6da97, before any route repair; -0.734 ns (8 endpoints) on that of ad9a2f2, whose tree was not yet fed from its own side | rehearsal and second release attempt, `flow/stage_timing.tcl` on `5_3_route.odb` (`runs/2026-12-24-revision-b-routed.rst`) |
-| setup, func, global route | met after routing | first pass -1.82 ns at global route, on gated launch registers into `target_block` (three gates then taken out); second pass not routed | revision B first pass |
-| setup, func, global route (second pass) | met after routing | -1.245 ns, 20 endpoints, 1.63 ns of it clock skew: a core_clk tree wire crossing the measurement SRAM took a 0.665 pF detour that the tree's balancing never saw | second pass rebuilt on 2026-12-24, `flow/stage_timing.tcl` on `5_1_grt.odb` |
-| detailed route | no violation | ad9a2f2: 0 after 17 passes and 0 after the antenna round's 7 (six antenna nets left to the route repair). First pass: 62 violations left after 20 passes (shorts and spacing, mostly Metal2), against 0 after 5 passes in release 1.2. Second pass: 27,556, 9,877, 8,777 and 1,902 after its first four passes (stopped), against 691 after the fourth in the first pass. Both passes put five gated groups on both sides of the measurement SRAM, whose gates, delay and hold cells filled the pin-row field north of it, the die's densest in pins and the global route's worst congestion; commit 38ec130 ungates those five groups (0.86 mW of the breakdown) and routes tree wires round the SRAMs | revision B first pass; second pass rebuilt on 2026-12-24 |
-| function | bench, coverage and mutants | second-pass RTL: bench 16 of 16, coverage 3 of 3, mutants 2 of 2. RTL of 38ec130 (24 new gates): bench 16 of 16, coverage 98.5% of lines and 98.2% of branches by the own bench, mutants 2 of 2 (93.3% and 100% by the own bench, survivor 21 as before) | `signoff --only bench,coverage` and `--only mutants` on each RTL |
+| core power on the workload | at most 41.9 mW | 33.541 mW, 28.0% below release 1.2's 46.578 mW: clock 10.39 mW, registers 16.68 mW, logic 5.23 mW, SRAMs 1.17 mW (the check's own classes) | sign-off (power) |
+| core clock | 120 MHz at the slow corner, hold at every corner | setup +0.059 ns (func and bist), shift +0.848 ns; hold +0.054 ns (fast corner), the worst of every mode at every corner | sign-off (slack) |
+| clock trees | clock-pin slew within 150 ps at the typical corner, port registers near their clock's mean | **fails**: 5 of 8,986 clock pins over, worst 371.5 ps at `u_state_port_b.memory_write_data[58]`, in every mode; the other 18 items pass | sign-off (clocks) |
+| electrical | Liberty and SDC limits on slew, capacitance and fanout at every corner | no pin over in any mode at any corner | sign-off (electrical) |
+| IR drop | static drop at most 2% per rail at 1.25 times the workload | VDD 3.10 mV (0.26%), VSS 2.31 mV (0.19%), fed at the six supply pads | sign-off (ir) |
+| current density | under 70% of the DC limit at 1.25 times the workload | 28.5% (VSS Metal1), every one of 1,986,537 segments placed | own check on the sign-off's IR data |
+| decap | in all free row space, at least 4% of placed cell area | 88.38% of placed cell area | own checks |
+| spare cells | about 2% of instances, a cluster within 150 um of every core point | 2.09%, every cell site within 126.7 um (points inside SRAMs up to 259.9 um) | own checks |
+| utilization | 52% at placement start | 51.7% at placement start; 53.07% in the utilization check | flow report; own checks |
+| size | about 31,000 cells (estimate) | 53,738 logic cells and 111,720 cells in the synthesized netlist, 69,013 placed cells | sign-off (size, placement) |
+| scan | six chains balanced within 5% | six chains, 8,984 flops; the shift simulation passes on the final netlist | netlist tests of the run |
+| memory BIST on the final netlist | March C- passes from the pins, a stuck bit raises bist_fail | **fails**: the fault-free run raises bist_fail at cycle 2,319 (bist_done after 5,139 cycles) and reads STATUS 0 at the end; the sign-off's gatesim, whose bist run uses the same netlist, passes (Open items) | netlist tests of the run |
+| antenna | no violation | none | sign-off (antenna) |
+| DRC | clean | **fails**: 2 markers of NW.b1 (PWell width between NWell regions of different nets, 1.8 um) at (1008.26, 1327.60) and (1008.26, 978.20); 931 pad-exit markers inside black boxes not counted | sign-off (drc, 5,221 s) |
+| LVS and routing | clean on the final GDS | LVS passes (22 of 22); routing passes every item but the ports' top layer (the `tool:` row, tried again: the same 46 nets) | sign-off (lvs, routing) |
+| router | no violation after detailed routing | 0 markers after 14 passes of detailed routing, after its antenna round, and after each route repair round and its diode rounds | flow logs of the run |
+| function | bench, coverage and mutants | bench 16 of 16; coverage 98.6% of lines and 98.1% of branches by the own bench; mutants 2 of 2 (93.3% and 100% by the own bench, survivor 21 as before); gatesim 22 of 22; equiv and rtl pass | sign-off (bench, coverage, mutants, gatesim, equiv, rtl) |
+| keep-out | no Metal1 to Metal5 in the process monitor's keep-out | no shape (and the check fails on a copy with a Metal3 box there) | keep-out check of the run |
 
 ## Release 1.2 (previous release)
 
@@ -129,18 +152,26 @@ review finding or a failing test.
 - The BIST inside checks (macro-pin watcher, stuck read bits, the `bist_active` check) run in an
   extra bench, which counts for coverage and mutants but not for the bench check or gatesim.
   In the mutants check the `bist_active` watcher cannot bind and is skipped with a note.
-- Release 2.0 is not built: `make signoff` has not yet run to its end as one command on revision
-  B, and its sign-off, own checks and netlist tests have not run on a revision B layout. The first
-  pass (32 new gates) and the second (29) are recorded with what they reached; neither routed
-  without violations. Of two release attempts on 2026-12-24, the first (38ec130) was stopped at
-  global route for its tree, and the second (ad9a2f2) routed without a marker and stopped in the
-  route repair's shift round on GRT-0232, which commit 8d6da97 answers
-  (`runs/2026-12-24-revision-b-routed.rst`). A rehearsal of the release command on 8d6da97 routed
-  without a marker and met func timing once routed, and stopped in the route repair's first diode
-  round on DRT-0352, which commit 31ace14 answers (the shift round rerun with it by hand ended
-  with 0 markers and no antenna). Release 2.0 is to come from `make
-  signoff SIGNOFF="signoff run signoff/doris.toml --record"` on a clean checkout, started at the
-  beginning of a session.
+- Clock-pin slew fails the sign-off of the release 2.0 run: five core-clock pins over 150 ps at
+  the typical corner, four of them on the gated leaf net `clknet_4_9_0_u_core.u_state_port_b.access_clk`,
+  whose sg13g2_buf_4 at (1117, 1913) drives three `memory_write_data` registers about 160 um west
+  and one 170 um south (371.5 ps). `flow/route_repair.tcl` now sizes a clock driver a step at a
+  time until its registers pass, and `ROUTE_REPAIR=size` adds one sizing round after the route
+  repair; a trial of that round on the run's database took the buffer to sg13g2_buf_16 and its
+  far pin still read over the 200 ps slow-corner bar, so the net needs a second buffer at the
+  far registers (or the registers moved to it), which no flow step does yet. The next release run
+  must carry that fix and the sizing round, and a whole default route repair chain (six rounds of
+  about 30 minutes each) does not fit one session with the sign-off.
+- DRC of the release 2.0 run: two NW.b1 markers at x 1008.26 um (y 978.20 and 1327.60 um), whose
+  cause has not been read.
+- The netlist BIST test fails on the release 2.0 run's netlist (bist_fail at cycle 2,319 of the
+  fault-free run, STATUS 0 at the end), while the sign-off's gatesim passes its bist run on the
+  same netlist; the cause is not found (`runs/2026-12-24-release-2.0.rst`).
+- The release 2.0 run wrote no hand-off views, and its power breakdown had not finished when it
+  was recorded.
+- The route repair's rounds each rerun the detailed router's first passes over the whole die
+  (about 30 minutes a round in the release 2.0 run, 605 markers in the first pass for 9 touched
+  nets), which is what made the release run stop the chain after the func round.
 - Detailed routing spends its last passes on one spot at the measurement SRAM's north-west corner
   (the first pins of its north row, beside the N-S traffic along its west edge): all three revision
   B netlists routed this session left their stubborn markers there, and the rehearsal's seventh and
@@ -174,10 +205,12 @@ review finding or a failing test.
 
 ## Releases
 
-Release 2.0 (revision B) is to come from one `make signoff SIGNOFF="signoff run
-signoff/doris.toml --record"` on a clean checkout with an empty build folder, started early in a
-session, since flow and sign-off took about five hours for release 1.2's base. `--record` renews
-`runs/signoff.csv`, which still holds release 1.2's base figures.
+The release 2.0 run (revision B, RTL of a1bc053) ran on a clean checkout with an empty build
+folder: `make gds` from 21:31 UTC, stopped after the route repair's func round and continued
+with `ROUTE_REPAIR=repair` to the GDS at 01:46, then `make signoff ROUTE_REPAIR=repair
+SIGNOFF="signoff run signoff/doris.toml --record"` after `git pull` to dbe9b8e, which rebuilt
+nothing (`runs/2026-12-24-release-2.0.rst`). It ended SIGNOFF FAIL on clock-pin slew, so no tag
+was set; `--record` renewed `runs/signoff.csv` with its figures.
 
 Release 1.2 is tag `release-1.2` (commit 2d8abbf), and its record is
 `runs/2026-12-23-release-1.2.rst`. It is rebuilt from that commit alone, with `make release_1_2`.
@@ -207,7 +240,8 @@ Release 1.0 is commit b7a6546 (tag `release-1.0`), from the same kind of run on 
 (`runs/2026-12-22-release-1.0.rst`). It ended SIGNOFF FAIL on one pad input's slew, with func and
 bist setup, shift recovery and one clock pin's slew open.
 
-Every failing sign-off check has its row in `signoff/pending`.
+Every failing sign-off check has its row in `signoff/pending`, except the clock-pin slew of the
+release 2.0 run, a first miss whose fix is open (Open items).
 
 ## Building and testing
 
@@ -243,7 +277,8 @@ back-end stages follow their inputs' dates. The back-end stages run on eight thr
 routing on twelve, and results repeat at those counts. The route repair runs by default in
 shift and then func, the eco rounds after it in func and then shift, and two last rounds that
 size cells alone, again in func and then shift (`ROUTE_REPAIR=repair`
-fills after the route repair without the eco, `ROUTE_REPAIR=shift` after its shift round alone,
+fills after the route repair without the eco, `ROUTE_REPAIR=size` after it and one sizing round in
+func, `ROUTE_REPAIR=shift` after its shift round alone,
 `ROUTE_REPAIR=0` fills the routed database), and `ROUTE_ITERATIONS` bounds the
 router's passes for a quick trial layout. `make handoff` writes the hand-off views of the final
 database (`HANDOFF_FLOW` names another flow folder) into build/handoff (GDS, LVS netlist, LEF abstract, Liberty and SPEF at three corners,
