@@ -22,11 +22,12 @@ measurement faults (the RTL freeze table below).
 **The release 2.0 run is not signed off.** It ran on a clean checkout of a1bc053 and ended
 **SIGNOFF FAIL** on two checks (27 passed). Clocks: five clock pins of the core clock read up to
 371.5 ps of slew at the typical corner against 150 ps. DRC: two NW.b1 markers. `routing.top_layer`
-stays open as the `tool:` row. Its own netlist BIST test also fails (Open items). The run stopped the route repair after its func round, without the eco and sizing
-rounds, to finish in one session. Four of the five pins hang on one gated leaf net whose buffer
-reaches loads 170 um apart, which sizing alone does not mend (a trial sizing round took its buffer
-to the largest size, and the pin still read over the flow's bar). The record is
-`runs/2026-12-24-release-2.0.rst`. No release tag was set.
+stays open as the `tool:` row. Its own netlist BIST test also fails (Open items). The run stopped
+the route repair after its func round, without the eco and sizing rounds, to finish in one session.
+Four of the five pins hang on one gated leaf net whose buffer reaches loads 170 um apart, which
+sizing alone does not mend (a trial sizing round took its buffer to the largest size, and the pin
+still read over the flow's bar). The record is `runs/2026-12-24-release-2.0.rst`. No release tag
+was set.
 
 The previous release is **release 1.2**, tag `release-1.2` (commit 2d8abbf). Its figures, records
 and README are that commit's; it is not signed off (SIGNOFF OPEN, the `routing.top_layer`
