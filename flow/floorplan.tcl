@@ -190,7 +190,11 @@ foreach row [$block getRows] {
     odb::dbRow_destroy $row
   }
 }
-cut_rows -halo_width_x 2.0 -halo_width_y 2.0
+# the srams carry NWell to their east and west edges (over most of their height) and a cell's NWell
+# reaches up to 0.30 um past its side (sg13g2_slgcp_1), so rows stop 2.4 um (five sites) short of an
+# sram in x: NW.b1 asks 1.8 um of PWell between NWells of different nets, and at 2.0 um a clock gate
+# beside an sram's east edge left 1.75 um
+cut_rows -halo_width_x 2.4 -halo_width_y 2.0
 
 # every sram inside the core, clear of the keep-out, of the pads and of the other srams
 set core [$block getCoreArea]
