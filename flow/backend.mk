@@ -39,7 +39,7 @@ $(FLOW)/spare_cells.csv: $(FLOW)/4_2_spares.odb scripts/checks/spare_cells.tcl
 
 # global route and electrical repair, then setup and hold on its estimate in every mode
 global_route: $(FLOW)/5_1_grt.odb $(FLOW)/reports/timing_5_1_grt_func.rpt
-$(FLOW)/5_1_groute.odb: $(FLOW)/4_2_spares.odb flow/global_route.tcl flow/route_rc.tcl
+$(FLOW)/5_1_groute.odb: $(FLOW)/4_2_spares.odb flow/global_route.tcl flow/route_rc.tcl flow/clock_leaves.tcl
 	QT_QPA_PLATFORM=offscreen $(BACKEND_OPENROAD) flow/global_route.tcl 2>&1 | tee $(LOGS)/5_1_groute.log
 $(FLOW)/5_1_grt_shift.odb: $(FLOW)/5_1_groute.odb flow/grt_repair.tcl flow/route_rc.tcl flow/shift_guard.tcl flow/mend_hold.tcl
 	REPAIR_MODE=shift REPAIR_INPUT=5_1_groute REPAIR_OUTPUT=5_1_grt_shift \

@@ -27,6 +27,12 @@ estimate_parasitics -global_routing
 repair_design
 global_route -start_incremental
 detailed_placement
+# clock leaves over the clock-pin bar on this estimate (flow/clock_leaves.tcl); 0.18 ns at the slow
+# corner keeps 0.02 ns of the route repair's bar of 0.200 ns for what detailed routing adds
+source flow/clock_leaves.tcl
+if {[clock_leaf_repair 0.18]} {
+  detailed_placement
+}
 # the incremental route reroutes only the changed nets over the others' fixed usage, and in a trial
 # with the SPI mux's core_clk input delayed it stopped with GRT-0116; every net is then routed again
 if {[catch {global_route -end_incremental -congestion_report_file build/flow/reports/congestion_repair.rpt} message]} {
@@ -36,6 +42,8 @@ if {[catch {global_route -end_incremental -congestion_report_file build/flow/rep
 check_placement -verbose
 
 estimate_parasitics -global_routing
+puts "clock_leaf_repair: worst register clock-pin slews after, slow corner"
+clock_leaf_worst 5
 report_worst_slack -max
 report_worst_slack -min
 write_db build/flow/5_1_groute.odb
