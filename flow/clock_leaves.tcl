@@ -6,28 +6,28 @@
 # slew at the slow corner once routed, against the flow's bar of 0.200 ns (sign-off's 150 ps at
 # the typical corner), and even a sg13g2_buf_16 left the far pin over it.
 #
-# clock_leaf_repair first sizes each driver of a register clock pin over the bar a step at a time
+# clock_leaf_size first sizes each driver of a register clock pin over the bar a step at a time
 # (up to sg13g2_buf_16), on the global route's parasitics. A pin still over the bar then gets a
-# buffer of its own near it: the pins over the bar on that net, with every load of the net within
-# clock_leaf_reach of their centre, move to a sg13g2_buf_8 at that centre. The new buffer adds its
-# delay to those registers only; the repairs that follow time them. Call it inside an incremental
-# global route, after the placer has its grid.
+# buffer of its own near it: the pins over the bar on that net, grouped where they lie within twice
+# clock_leaf_reach of each other, move with every load of the net within clock_leaf_reach of their
+# centre to a sg13g2_buf_8 at that centre, one a group. The new buffer adds its
+# delay to those registers only; the repairs that follow time them. clock_leaf_split inserts them
+# inside an incremental global route, after the placer has its grid.
 set clock_leaf_reach 30.0
 set clock_leaf_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
-# register clock pins over the bar, by driving instance: dict of instance name -> list of pin names
+# register clock pins over the bar, by driver: dict of driver pin -> list of clock pins
 proc clock_leaf_misses {bar} {
   set misses [dict create]
   foreach pin [all_registers -clock_pins] {
-    set name [get_full_name $pin]
-    if {[string match spare_* $name] || [get_property $pin slew_max] <= $bar} {
+    if {[string match spare_* [get_full_name $pin]] || [get_property $pin slew_max] <= $bar} {
       continue
     }
     set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
     if {[llength $driver] != 1} {
-      error "clock_leaf_repair: $name has no single driver"
+      error "clock_leaf_repair: [get_full_name $pin] has no single driver"
     }
-    dict lappend misses [get_full_name [get_cells -of_objects $driver]] $name
+    dict lappend misses $driver $pin
   }
   return $misses
 }
@@ -44,69 +44,99 @@ proc clock_leaf_worst {count} {
   }
 }
 
-proc clock_leaf_repair {bar} {
-  set block [ord::get_db_block]
-  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+proc clock_leaf_size {bar source} {
   puts "clock_leaf_repair: worst register clock-pin slews before, slow corner"
   clock_leaf_worst 5
-  # sizing: each round takes every driver over the bar one step up
+
+  # sizing, every driver over the bar one step a round
   foreach step {1 2 3} {
     set sized 0
-    dict for {inst_name pins} [clock_leaf_misses $bar] {
-      set inst [$block findInst $inst_name]
-      set master [[$inst getMaster] getName]
+    dict for {driver pins} [clock_leaf_misses $bar] {
+      set cell [get_cells -of_objects $driver]
+      set master [get_property [get_lib_cells -of_objects $cell] name]
       set index [lsearch -exact $::clock_leaf_sizes $master]
       if {$index < 0 || $index == [llength $::clock_leaf_sizes] - 1} {
         continue
       }
       set larger [lindex $::clock_leaf_sizes [expr {$index + 1}]]
-      replace_cell [get_cells [string map {[ \\[ ] \\]} $inst_name]] $larger
-      puts "clock_leaf_repair: $inst_name $master -> $larger for [llength $pins] pins over $bar ns"
+      replace_cell $cell $larger
+      puts "clock_leaf_repair: [get_full_name $cell] $master -> $larger for [llength $pins] pins over $bar ns"
       incr sized
     }
     if {!$sized} {
       break
     }
+    estimate_parasitics -$source
   }
-  # splitting: the far pins take a buffer of their own
+
+  # the far pins that sizing leaves over the bar and their neighbours: one list of pins and a location
+  # a driver
+  set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  set plan {}
+  dict for {driver misses} [clock_leaf_misses $bar] {
+    set cell [get_cells -of_objects $driver]
+    set groups {}
+    foreach pin $misses {
+      set box [[sta::sta_to_db_pin $pin] getBBox]
+      set placed 0
+      for {set i 0} {$i < [llength $groups]} {incr i} {
+        lassign [lindex $groups $i] gx gy members
+        if {abs([$box xCenter] - $gx) + abs([$box yCenter] - $gy) <= 2 * $::clock_leaf_reach * $dbu} {
+          lset groups $i 2 [concat $members [list $pin]]
+          set placed 1
+          break
+        }
+      }
+      if {!$placed} {
+        lappend groups [list [$box xCenter] [$box yCenter] [list $pin]]
+      }
+    }
+    set taken {}
+    foreach group $groups {
+      set pins [lindex $group 2]
+      set sx 0.0
+      set sy 0.0
+      foreach pin $pins {
+        set box [[sta::sta_to_db_pin $pin] getBBox]
+        set sx [expr {$sx + [$box xCenter]}]
+        set sy [expr {$sy + [$box yCenter]}]
+      }
+      set cx [expr {$sx / [llength $pins]}]
+      set cy [expr {$sy / [llength $pins]}]
+      set names [lmap pin $pins {get_full_name $pin}]
+      set loads {}
+      foreach pin [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction == input"] {
+        set name [get_full_name $pin]
+        set box [[sta::sta_to_db_pin $pin] getBBox]
+        if {$name ni $taken && ($name in $names ||
+            abs([$box xCenter] - $cx) + abs([$box yCenter] - $cy) <= $::clock_leaf_reach * $dbu)} {
+          lappend loads $pin
+          lappend taken $name
+        }
+      }
+      puts [format "clock_leaf_repair: %s (%s): %d of its loads to a buffer at (%.1f, %.1f) um" [get_full_name $cell] \
+        [get_property [get_lib_cells -of_objects $cell] name] [llength $loads] [expr {$cx / $dbu}] [expr {$cy / $dbu}]]
+      lappend plan [list $loads [expr {$cx / $dbu}] [expr {$cy / $dbu}]]
+    }
+  }
+  return $plan
+}
+
+# the plan's buffers, after the placer has its grid
+proc clock_leaf_split {plan} {
+  set block [ord::get_db_block]
   set split 0
-  dict for {inst_name pins} [clock_leaf_misses $bar] {
-    set inst [$block findInst $inst_name]
-    set net [[$inst findITerm X] getNet]
-    if {$net eq "NULL"} {
-      error "clock_leaf_repair: $inst_name drives $pins but has no X net"
-    }
-    set sx 0.0
-    set sy 0.0
-    foreach name $pins {
-      set iterm [$block findITerm $name]
-      set sx [expr {$sx + [[$iterm getBBox] xCenter]}]
-      set sy [expr {$sy + [[$iterm getBBox] yCenter]}]
-    }
-    set cx [expr {$sx / [llength $pins]}]
-    set cy [expr {$sy / [llength $pins]}]
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-      set box [$iterm getBBox]
-      if {$name in $pins || abs([$box xCenter] - $cx) + abs([$box yCenter] - $cy) <= $::clock_leaf_reach * $dbu} {
-        lappend loads $name
-      }
-    }
+  foreach item $plan {
+    lassign $item loads x y
     incr split
-    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins [string map {[ \\[ ] \\]} $loads]] \
-      -location [list [expr {$cx / $dbu}] [expr {$cy / $dbu}]] \
-      -buffer_name clock_leaf_split_$split -net_name clock_leaf_split_net_$split
-    set new_net [$block findNet clock_leaf_split_net_$split]
-    if {$new_net ne "NULL"} {
-      $new_net setSigType CLOCK
+    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads -location [list $x $y] \
+      -buffer_name clock_leaf_split_$split -net_name clock_leaf_split_net_$split]]
+    set net [[$buffer findITerm X] getNet]
+    if {$net eq "NULL"} {
+      error "clock_leaf_repair: [$buffer getName] drives no net"
     }
-    puts [format "clock_leaf_repair: %s (%s) keeps %d loads, %d move to clock_leaf_split_%d at (%.1f, %.1f) um" \
-      $inst_name [[$inst getMaster] getName] [expr {[llength [$net getITerms]] - 1 - [llength $loads]}] \
-      [llength $loads] $split [expr {$cx / $dbu}] [expr {$cy / $dbu}]]
+    $net setSigType CLOCK
+    puts "clock_leaf_repair: [$buffer getName] drives [$net getName], [llength $loads] loads"
   }
   puts "clock_leaf_repair: $split leaf nets split"
   return $split

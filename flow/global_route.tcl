@@ -25,12 +25,14 @@ if {[catch {global_route -congestion_iterations 100 -congestion_report_file buil
 # one session a mode (grt_repair.tcl)
 estimate_parasitics -global_routing
 repair_design
-global_route -start_incremental
-detailed_placement
 # clock leaves over the clock-pin bar on this estimate (flow/clock_leaves.tcl); 0.18 ns at the slow
 # corner keeps 0.02 ns of the route repair's bar of 0.200 ns for what detailed routing adds
 source flow/clock_leaves.tcl
-if {[clock_leaf_repair 0.18]} {
+estimate_parasitics -global_routing
+set clock_leaf_plan [clock_leaf_size 0.18 global_routing]
+global_route -start_incremental
+detailed_placement
+if {[clock_leaf_split $clock_leaf_plan]} {
   detailed_placement
 }
 # the incremental route reroutes only the changed nets over the others' fixed usage, and in a trial
