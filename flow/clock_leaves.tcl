@@ -11,8 +11,8 @@
 # buffer of its own near it: the pins over the bar on that net, grouped where they lie within twice
 # clock_leaf_reach of each other, move with every load of the net within clock_leaf_reach of their
 # centre to a sg13g2_buf_8 at that centre, one a group. The new buffer adds its
-# delay to those registers only; the repairs that follow time them. clock_leaf_split inserts them
-# inside an incremental global route, after the placer has its grid.
+# delay to those registers only; the repairs that follow time them. clock_leaf_split builds them
+# inside an incremental global route.
 set clock_leaf_reach 30.0
 set clock_leaf_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
@@ -110,7 +110,7 @@ proc clock_leaf_size {bar source} {
         set box [[sta::sta_to_db_pin $pin] getBBox]
         if {$name ni $taken && ($name in $names ||
             abs([$box xCenter] - $cx) + abs([$box yCenter] - $cy) <= $::clock_leaf_reach * $dbu)} {
-          lappend loads $pin
+          lappend loads [sta::sta_to_db_pin $pin]
           lappend taken $name
         }
       }
@@ -122,21 +122,29 @@ proc clock_leaf_size {bar source} {
   return $plan
 }
 
-# the plan's buffers, after the placer has its grid
+# the plan's buffers, built in the database so that the incremental route takes their nets (insert_buffer
+# stopped there with EST-0104); the placer legalizes them after
 proc clock_leaf_split {plan} {
   set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster sg13g2_buf_8]
   set split 0
   foreach item $plan {
     lassign $item loads x y
     incr split
-    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads -location [list $x $y] \
-      -buffer_name clock_leaf_split_$split -net_name clock_leaf_split_net_$split]]
-    set net [[$buffer findITerm X] getNet]
-    if {$net eq "NULL"} {
-      error "clock_leaf_repair: [$buffer getName] drives no net"
-    }
+    set source [[lindex $loads 0] getNet]
+    set buffer [odb::dbInst_create $block $master clock_leaf_split_$split]
+    set net [odb::dbNet_create $block clock_leaf_split_net_$split]
     $net setSigType CLOCK
-    puts "clock_leaf_repair: [$buffer getName] drives [$net getName], [llength $loads] loads"
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm X] connect $net
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    puts "clock_leaf_repair: [$buffer getName] on [$source getName] drives [$net getName], [llength $loads] loads"
   }
   puts "clock_leaf_repair: $split leaf nets split"
   return $split

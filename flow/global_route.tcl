@@ -33,6 +33,7 @@ set clock_leaf_plan [clock_leaf_size 0.18 global_routing]
 global_route -start_incremental
 detailed_placement
 if {[clock_leaf_split $clock_leaf_plan]} {
+  global_connect
   detailed_placement
 }
 # the incremental route reroutes only the changed nets over the others' fixed usage, and in a trial
