@@ -13,6 +13,7 @@ BENCH = os.path.join(ROOT, "tb", "netlist_bist_tb.sv")
 STUCK_MODELS = os.path.join(ROOT, "tests", "cases", "checks", "sram_stuck_bit.sv")
 STATUS_BIST_DONE = 5
 STATUS_BIST_FAIL = 6
+CLOCK_TO_Q = 0.1
 
 
 def fail(message):
@@ -38,9 +39,33 @@ def run(command, timeout, what):
     return stdout
 
 
-def kit_models(macros, stuck):
+# the kit's flops and latches change Q in the delta of their clock edge, so that a register a few
+# clock buffers or a clock gate further down the tree takes the new value of a register on an
+# earlier branch at the same edge; their copy here changes Q a step after the edge
+def cell_models(kit, work):
+    source = f"{kit}/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
+    if not os.path.exists(source):
+        fail(f"cannot read {source}")
+    cells = re.split(r"(?=^module\s)", open(source).read(), flags=re.M)
+    late = 0
+    for index, cell in enumerate(cells):
+        if not re.search(r"^\s*ihp_(dff|latch)", cell, re.M) or re.search(r"\bGCLK\b", cell):
+            continue
+        cells[index], count = re.subn(r"^(\s*)buf \((Q|Q_N), ", rf"\1buf #{CLOCK_TO_Q} (\2, ", cell, flags=re.M)
+        if count == 0:
+            fail(f"{source}: {cell.split()[1]} drives no Q through a buf")
+        late += 1
+    if late == 0:
+        fail(f"{source} holds no flop or latch")
+    model = os.path.join(work, "sg13g2_stdcell.v")
+    with open(model, "w") as copy:
+        copy.write("".join(cells))
+    return model
+
+
+def kit_models(macros, stuck, work):
     kit = os.path.expandvars("$PDK_ROOT/ihp-sg13g2/libs.ref")
-    models = [f"{kit}/sg13g2_stdcell/verilog/sg13g2_stdcell.v",
+    models = [cell_models(kit, work),
               f"{kit}/sg13g2_stdcell/verilog/sg13g2_udp.v",
               f"{kit}/sg13g2_io/verilog/sg13g2_io.v",
               f"{kit}/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
@@ -58,7 +83,7 @@ def kit_models(macros, stuck):
 def build(name, netlist, macros, stuck, work, timeout):
     binary = os.path.join(work, f"{name}.vvp")
     run(["iverilog", "-g2012", "-DFUNCTIONAL", "-s", "netlist_bist_tb", "-o", binary,
-         BENCH, netlist, *kit_models(macros, stuck)], timeout, f"iverilog for the {name} build")
+         BENCH, netlist, *kit_models(macros, stuck, work)], timeout, f"iverilog for the {name} build")
     return binary
 
 
