@@ -1,0 +1,78 @@
+Release 2.0 rerun: revision B with the measurement mends, clock leaves split at global route
+==========================================================================================
+
+The release 2.0 run (``2026-12-24-release-2.0.rst``) ended SIGNOFF FAIL on clock-pin slew (five
+pins, 371.5 ps) and DRC (two NW.b1 markers), and its netlist BIST test failed. This rerun takes
+the same RTL (a1bc053, unchanged since) with three flow and test changes, on a fresh clone beside
+the project with its build folder linked to an empty folder under /var/cache.
+
+Causes and changes
+------------------
+
+* NW.b1. The SRAMs carry NWell up to their east and west edges over most of their height, and a
+  cell's NWell reaches up to 0.30 um past its side (0.24 um for most cells, 0.30 um for
+  sg13g2_slgcp_1). Rows stopped 2.0 um short of an SRAM, so a clock gate beside the east edge of
+  sbuf a0 and b0 (x 1007.39 um) left 1.75 um of PWell where the rule asks 1.8 um; both markers
+  stood at x 1008.26 um, half way across that gap, and within the SRAMs' NWell strips in y. Rows
+  now stop 2.4 um short in x (``flow/floorplan.tcl``, commit eef5e02).
+* Clock-pin slew. The tree stage sizes leaf buffers on the placement estimate, which draws wires
+  straight across the SRAMs. On the global route's parasitics the same kind of leaf reads far
+  over the bar. The global route stage now sizes each clock driver whose register pins read over
+  0.18 ns at the slow corner a step at a time up to sg13g2_buf_16, and splits the pins that stay
+  over, grouped within 60 um, to a sg13g2_buf_8 of their own (``flow/clock_leaves.tcl``, commits
+  4edb23a, 9f518f2 and ddd0ad9).
+* Netlist BIST. The kit's flop models change Q in the same time step as their clock edge. With
+  revision B's clock gates and delay cells, a register a few clock cells deeper than its driver
+  takes the driver's new value at the same edge in Icarus. On this run's clock-tree netlist, six
+  registers updated an edge early against a run with 0.1 ns from clock to Q, among them
+  ``u_collar_meas.run_last`` (cycle 10, clocked 19 cells from the pad against 12 for its data)
+  and the five ``done_sync`` stages of the BIST controller. The test now copies the kit's flop and
+  latch models at run time with 0.1 ns from clock to Q (commit d33021c). The failing netlist of
+  the release 2.0 run was not kept, so the race is the likely cause of its failure, not a proven
+  one.
+
+Flow
+----
+
+``make place`` started at 03:36 UTC on commit 3b502ae; the floorplan change was pulled before the
+floorplan stage ran, and ``make gds ROUTE_REPAIR=repair`` at 03:46 redid the floorplan and
+placement stages, whose content stamps had been taken before the pull. The global route stage
+stopped twice in the new step (an instance looked up by its escaped name, then EST-0104 from
+insert_buffer inside the incremental route) and ran to the end from 05:16 on commit ddd0ad9. No
+stage before it changed with those fixes.
+
+===================  ======================================================================
+Stage                Result
+===================  ======================================================================
+placement            51.7% of the core less the keep-out; 47,603 logic cells; setup +0.30 ns
+                     (path delay group)
+clock tree           core_clk balanced to 3.74 ns (95th percentile), 996 delay cells, 8 tree
+                     buffers fed from their own side of an sram; leaves 1,533 sg13g2_buf_2,
+                     154 sg13g2_buf_4 and 8 sg13g2_buf_8
+global route         no overflow; clock leaves: 11 drivers sized (4 to buf_4, 2 to buf_8, 5
+                     to buf_16), 3 nets split, worst register clock-pin slew 0.381 ns before
+                     and 0.179 ns after (slow corner); after the repair sessions func setup
+                     -0.06 ns and hold -0.01 ns (the sessions' own estimate)
+detailed route       0 markers after 12 passes (05:53 to 07:03 UTC); the antenna round's diodes
+                     for 34 nets routed to 0 markers (database written 07:28)
+===================  ======================================================================
+
+Routed, with the route repair's extraction of ``5_3_route.odb``::
+
+    5_3_route func: setup WNS -0.176 ns, TNS -0.19 ns, 2 endpoints (slow); hold WNS 0.002 ns,
+    0 endpoints (fast), 0.119 ns, 0 endpoints (slow)
+    clock_leaf_repair: 0.182 ns at u_core.u_state_port_a.lane_load_data[25]$_DFF_PN0_/CLK
+    routed: 0 register clock pins over 0.200 ns (slow)
+
+The worst register clock pin read 0.182 ns at the slow corner once routed and extracted, against
+0.558 ns in the release 2.0 run.
+
+Route repair
+------------
+
+The shift round (07:30 to 08:24 UTC) took shift hold from 0.00 to +0.05 ns on its estimate with
+11 hold buffers and 13 repair buffers in 87 nets, and routed its 112 touched nets to 0 markers
+(1,789, 1,346 and 1,345 markers in the first three passes, mostly Metal1 spacing beside the
+re-inserted decap, then 13, 1 and 0); two diode rounds (17 diodes, then 2) left no antenna. The
+func round started at 08:25 and read func setup -0.18 ns before its sizing and +0.06 ns after,
+with hold +0.05 ns, for 8 touched nets.

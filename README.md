@@ -19,15 +19,16 @@ registers of the core clock, clock-tree leaves sized to their load without dummy
 spare flops behind their cluster's closed gate. The RTL of commit a1bc053 also mends three
 measurement faults (the RTL freeze table below).
 
-**The release 2.0 run is not signed off.** It ran on a clean checkout of a1bc053 and ended
-**SIGNOFF FAIL** on two checks (27 passed). Clocks: five clock pins of the core clock read up to
-371.5 ps of slew at the typical corner against 150 ps. DRC: two NW.b1 markers. `routing.top_layer`
-stays open as the `tool:` row. Its own netlist BIST test also fails (Open items). The run stopped
-the route repair after its func round, without the eco and sizing rounds, to finish in one session.
-Four of the five pins hang on one gated leaf net whose buffer reaches loads 170 um apart, which
-sizing alone does not mend (a trial sizing round took its buffer to the largest size, and the pin
-still read over the flow's bar). The record is `runs/2026-12-24-release-2.0.rst`. No release tag
-was set.
+**Release 2.0 is not signed off.** The release 2.0 run, on a clean checkout of a1bc053, ended
+**SIGNOFF FAIL** on two checks (27 passed): five clock pins of the core clock read up to 371.5 ps
+of slew at the typical corner against 150 ps, and DRC found two NW.b1 markers. Its own netlist
+BIST test also failed. `routing.top_layer` stays open as the `tool:` row. The record is
+`runs/2026-12-24-release-2.0.rst`, and its figures are in the table below.
+
+The causes are mended in the flow and in the netlist BIST test (Open items), with the RTL
+unchanged. A rerun on a clean checkout (`runs/2026-12-25-release-2.0-rerun.rst`) routed with no
+register clock pin over the flow's bar: the worst read 0.182 ns at the slow corner, extracted,
+against 0.558 ns in the release 2.0 run. Its sign-off has not run yet. No release tag was set.
 
 The previous release is **release 1.2**, tag `release-1.2` (commit 2d8abbf). Its figures, records
 and README are that commit's; it is not signed off (SIGNOFF OPEN, the `routing.top_layer`
@@ -153,21 +154,21 @@ review finding or a failing test.
 - The BIST inside checks (macro-pin watcher, stuck read bits, the `bist_active` check) run in an
   extra bench, which counts for coverage and mutants but not for the bench check or gatesim.
   In the mutants check the `bist_active` watcher cannot bind and is skipped with a note.
-- Clock-pin slew fails the sign-off of the release 2.0 run: five core-clock pins over 150 ps at
-  the typical corner, four of them on the gated leaf net `clknet_4_9_0_u_core.u_state_port_b.access_clk`,
-  whose sg13g2_buf_4 at (1117, 1913) drives three `memory_write_data` registers about 160 um west
-  and one 170 um south (371.5 ps). `flow/route_repair.tcl` now sizes a clock driver a step at a
-  time until its registers pass, and `ROUTE_REPAIR=size` adds one sizing round after the route
-  repair; a trial of that round on the run's database took the buffer to sg13g2_buf_16 and its
-  far pin still read over the 200 ps slow-corner bar, so the net needs a second buffer at the
-  far registers (or the registers moved to it), which no flow step does yet. The next release run
-  must carry that fix and the sizing round, and a whole default route repair chain (six rounds of
-  about 30 minutes each) does not fit one session with the sign-off.
-- DRC of the release 2.0 run: two NW.b1 markers at x 1008.26 um (y 978.20 and 1327.60 um), whose
-  cause has not been read.
-- The netlist BIST test fails on the release 2.0 run's netlist (bist_fail at cycle 2,319 of the
-  fault-free run, STATUS 0 at the end), while the sign-off's gatesim passes its bist run on the
-  same netlist; the cause is not found (`runs/2026-12-24-release-2.0.rst`).
+- The release 2.0 run's clock-pin slew (five pins up to 371.5 ps at the typical corner) came from
+  leaves whose wires run round an SRAM, which the tree stage's placement estimate does not see.
+  The global route stage now sizes and splits such leaves on its own parasitics
+  (`flow/clock_leaves.tcl`); in the rerun the worst register clock pin read 0.182 ns at the slow
+  corner once routed, against 0.558 ns. The check on the rerun's final database is listed under
+  Release 2.0 rerun.
+- The release 2.0 run's two NW.b1 markers stood between the sample buffer SRAMs' east edge NWell
+  and a clock gate's NWell 1.75 um away. Rows now stop 2.4 um short of an SRAM in x. The rerun's
+  drc has not been run yet.
+- The netlist BIST test failed on the release 2.0 run's netlist. The kit's flop models change Q in
+  the delta of their clock edge, so that behind revision B's clock gates and delay cells a
+  register can take its driver's new value at the same edge in Icarus (six registers did so on the
+  rerun's clock-tree netlist). The test now gives the flop and latch models 0.1 ns from clock to Q
+  in a run-time copy. The release 2.0 run's failing netlist was not kept, so this is the likely
+  cause of that failure, not a proven one.
 - The release 2.0 run wrote no hand-off views, and its power breakdown had not finished when it
   was recorded.
 - The route repair's rounds each rerun the detailed router's first passes over the whole die
@@ -241,8 +242,9 @@ Release 1.0 is commit b7a6546 (tag `release-1.0`), from the same kind of run on 
 (`runs/2026-12-22-release-1.0.rst`). It ended SIGNOFF FAIL on one pad input's slew, with func and
 bist setup, shift recovery and one clock pin's slew open.
 
-Every failing sign-off check has its row in `signoff/pending`, except the clock-pin slew of the
-release 2.0 run, a first miss whose fix is open (Open items).
+Every failing sign-off check has its row in `signoff/pending`, except the clock-pin slew and the
+DRC of the release 2.0 run, first misses whose fixes are in the flow and wait for the rerun's
+sign-off (Open items).
 
 ## Building and testing
 
@@ -271,7 +273,7 @@ with the floorplan and scan check, and `signoff run --early` on the stitched pla
 | `make power_breakdown` | power by class and unit on the signed-off database, within 1% of the sign-off's figure |
 | `make release_1_2` | release 1.2 rebuilt and signed off from a worktree of its commit |
 | `make own_checks` | four-state reset simulation, current density, decap share, spare cells, signal layers (no signal wire above Metal5 but the ports on the bond pads), utilization |
-| `make netlist_tests` | memory BIST (fault-free and with a stuck bit in each SRAM) and scan shift through the six chains, simulated from the pins on the final netlist |
+| `make netlist_tests` | memory BIST (fault-free and with a stuck bit in each SRAM, the kit's flop and latch models given 0.1 ns from clock to Q in a run-time copy) and scan shift through the six chains, simulated from the pins on the final netlist |
 
 Each synthesis and placement stage is redone when the content of its inputs changes; the
 back-end stages follow their inputs' dates. The back-end stages run on eight threads and detailed
