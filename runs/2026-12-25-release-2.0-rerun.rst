@@ -76,3 +76,73 @@ The shift round (07:30 to 08:24 UTC) took shift hold from 0.00 to +0.05 ns on it
 re-inserted decap, then 13, 1 and 0); two diode rounds (17 diodes, then 2) left no antenna. The
 func round started at 08:25 and read func setup -0.18 ns before its sizing and +0.06 ns after,
 with hold +0.05 ns, for 8 touched nets.
+The func round routed its 8 nets to 0 markers and left no antenna. Fill, the final views and the
+GDS followed (``6_final.odb`` at 08:48, the GDS at 08:59 UTC), and the keep-out check passed, as
+did its failure on the copy with a Metal3 box. The final stage read::
+
+    worst slack max 0.06
+    worst slack min 0.03
+
+Own checks and netlist tests
+----------------------------
+
+On ``6_final`` of this run, each by hand from the checkout with the commands that ``make
+own_checks`` and ``make netlist_tests`` give::
+
+    PASS decap_share: 84,546 decap cells, 1,008,505 um2 over 1,151,930 um2 of placed standard
+         cells = 87.55% (floor 4.0%)
+    PASS spare_cells: 96 clusters, 1,440 spare cells of 69,587 cells = 2.07%, 0 used; farthest
+         point (1063, 363) is 126.7 um from cluster x3y0 (reach 150 um)
+    PASS signal_layers: 68,671 of 68,717 signal and clock nets routed with 509,624 vias; 0 shapes
+         on TopVia1, TopMetal1, TopVia2, TopMetal2; 46 port pins above Metal5 on bond pads
+    PASS utilization: ... = 53.11% (window 50.0 to 54.0%)
+    PASS reset_xcheck: RTL and netlist in func and test mode, 2054 control output samples after
+         reset, none X or Z
+    PASS scan_shift: 6 chains, 8984 flops, every pattern arrived intact after exactly its chain
+         length
+    netlist_bist: fault-free run on 8 SRAMs: bist_done after 5141 cycles, bist_fail low
+         throughout, STATUS 00000020
+    PASS netlist_bist: 6_final.v, 8 SRAMs pass March C- in 5141 cycles, and 8 of 8 stuck-bit runs
+         raise bist_fail
+
+The current density check was not run, because it reads the sign-off's IR data. No cell stands
+nearer than 2.4 um to an SRAM's east or west edge in the final database (the nearest is a
+sg13g2_decap_8 at 2.400 um), which is what the NW.b1 change asks; the drc check itself has not
+run on this GDS.
+
+The netlist BIST test as it stood before d33021c, with the kit's zero-delay models, also passes
+on this run's final netlist (5,140 cycles, STATUS 00000020). So the race that the Q delay removes
+did not upset this tree, and the release 2.0 run's failure stays without a proven cause.
+
+Sign-off, in part
+-----------------
+
+The full sign-off takes about 90 minutes, most of it drc, and did not fit the session after the
+flow. ``signoff run signoff/doris.toml --only clocks,slack,electrical,antenna --out
+build/signoff_quick -j 8`` ran on the final database from 09:01 UTC::
+
+    PASS  antenna      1 of 1 items passed, 105 s
+    PASS  electrical   28 of 28 items passed, 262 s
+    PASS  slack        60 of 60 items passed, 263 s
+    PASS  clocks       21 of 21 items passed, 466 s
+    figures: period_ns=8.333 setup_slack_ns=0.059072 hold_slack_ns=0.027391
+    SIGNOFF PARTIAL doris (not signed off): 4 passed; not run: lock, design, bench, ...
+
+    slew/func/typ_1p20V_25C: 135.5 ps (at most 150), u_core.u_state_port_a.read_data[17]$_DFF_PN0_/CLK;
+    0 of 8986 pins over
+    port_skew/shift/slow_1p08V_125C/core_clk: 0.91234 ns (at most 1.2)
+
+=========================  ===========================  ===========================
+Figure                     Release 2.0 run              Release 2.0 rerun
+=========================  ===========================  ===========================
+clock-pin slew (typical)   371.5 ps, 5 pins over        135.5 ps, 0 pins over
+setup, func and bist (ns)  +0.059                       +0.059
+setup, shift (ns)          +0.848                       +0.411
+hold (ns)                  +0.054                       +0.027 (fast corner)
+NW.b1 markers              2                            drc not run
+netlist BIST               fails                        passes, 8 of 8 stuck bits
+=========================  ===========================  ===========================
+
+Not run on this database: drc, lvs, routing, power, ir, gatesim, equiv, rtl and the other checks
+of a full sign-off, the current density check, ``make power_breakdown`` and ``make handoff``.
+The hold slack of +0.027 ns at the fast corner is half the release 2.0 run's.

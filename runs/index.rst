@@ -206,6 +206,15 @@ slack in that clock's group; "overall" includes the ``spi_cs_n`` crossing (revie
      - 0 router markers; drc 2 NW.b1 markers, lvs passes
      - 3.08
      - release-2.0
+   * - release 2.0 rerun: clean checkout, rows 2.4 um from the srams, clock leaves split at global route (ddd0ad9)
+     - GDS; own checks and netlist tests pass; sign-off not run in full
+     - routed -0.176 before the route repair; +0.06 after it (final stage, slow)
+     - 0.00
+     - +0.03 (final stage)
+     - 0
+     - 0 router markers; drc not run
+     - 3.08
+     - release-2.0-rerun
 
 Other records: trial synthesis and the lane count (trial-synthesis), the bench, mutants and
 coverage on the RTL (function-checks), the global-route estimate against the extraction on

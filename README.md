@@ -28,7 +28,11 @@ BIST test also failed. `routing.top_layer` stays open as the `tool:` row. The re
 The causes are mended in the flow and in the netlist BIST test (Open items), with the RTL
 unchanged. A rerun on a clean checkout (`runs/2026-12-25-release-2.0-rerun.rst`) routed with no
 register clock pin over the flow's bar: the worst read 0.182 ns at the slow corner, extracted,
-against 0.558 ns in the release 2.0 run. Its sign-off has not run yet. No release tag was set.
+against 0.558 ns in the release 2.0 run, and reached the GDS. The sign-off's clocks, slack,
+electrical and antenna checks pass on it (clock-pin slew 135.5 ps at the typical corner, setup
++0.059 ns, hold +0.027 ns), and so do its own checks and netlist tests, apart from current
+density, which reads the sign-off's IR data. Its full sign-off, with drc, has not run: the flow took until 09:00 UTC, after two restarts of the global route stage, and the sign-off
+takes about 90 minutes. No release tag was set.
 
 The previous release is **release 1.2**, tag `release-1.2` (commit 2d8abbf). Its figures, records
 and README are that commit's; it is not signed off (SIGNOFF OPEN, the `routing.top_layer`
@@ -158,8 +162,8 @@ review finding or a failing test.
   leaves whose wires run round an SRAM, which the tree stage's placement estimate does not see.
   The global route stage now sizes and splits such leaves on its own parasitics
   (`flow/clock_leaves.tcl`); in the rerun the worst register clock pin read 0.182 ns at the slow
-  corner once routed, against 0.558 ns. The check on the rerun's final database is listed under
-  Release 2.0 rerun.
+  corner once routed, against 0.558 ns, and the sign-off's clocks check passes on its final
+  database (135.5 ps at the typical corner, 0 of 8,986 pins over).
 - The release 2.0 run's two NW.b1 markers stood between the sample buffer SRAMs' east edge NWell
   and a clock gate's NWell 1.75 um away. Rows now stop 2.4 um short of an SRAM in x. The rerun's
   drc has not been run yet.
@@ -167,8 +171,8 @@ review finding or a failing test.
   the delta of their clock edge, so that behind revision B's clock gates and delay cells a
   register can take its driver's new value at the same edge in Icarus (six registers did so on the
   rerun's clock-tree netlist). The test now gives the flop and latch models 0.1 ns from clock to Q
-  in a run-time copy. The release 2.0 run's failing netlist was not kept, so this is the likely
-  cause of that failure, not a proven one.
+  in a run-time copy. The release 2.0 run's failing netlist was not kept, and the test without the
+  delay passes on the rerun's final netlist, so the cause of that failure is not proven.
 - The release 2.0 run wrote no hand-off views, and its power breakdown had not finished when it
   was recorded.
 - The route repair's rounds each rerun the detailed router's first passes over the whole die
@@ -198,7 +202,7 @@ review finding or a failing test.
   completion, and three records completed unacknowledged. Like the other extra benches it runs in
   the coverage and mutants checks only, never on a netlist.
 - The four-state behaviour of the new clock gates with an unknown enable has been checked on the
-  RTL and the synthesized netlist (`reset_xcheck.py`), not yet on a final netlist.
+  RTL, the synthesized netlist and the rerun's final netlist (`reset_xcheck.py`).
 - The spare-cell target read literally (every core point) cannot be met beside the beacon SRAM in
   the south-east corner; the check judges every point where a cell can sit.
 - The design is 55,019 logic cells in the synthesized netlist at NUM_LANES = 3 (release 1.1
