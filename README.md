@@ -175,6 +175,12 @@ review finding or a failing test.
   delay passes on the rerun's final netlist, so the cause of that failure is not proven.
 - The release 2.0 run wrote no hand-off views, and its power breakdown had not finished when it
   was recorded.
+- The release 2.0 rerun's sign-off is not complete: drc (about 90 minutes), lvs, routing, power,
+  ir, gatesim, equiv, rtl and the rest of a full run, the current density check, the power
+  breakdown and the hand-off views are still to run on its final database, and release 2.0 is
+  tagged only once that run ends with no failing check. Unbroken, the flow to the GDS takes about
+  4 h 15 min and the sign-off about 1 h 30 min, so a release run must start at the beginning of
+  a session.
 - The route repair's rounds each rerun the detailed router's first passes over the whole die
   (about 30 minutes a round in the release 2.0 run, 605 markers in the first pass for 9 touched
   nets), which is what made the release run stop the chain after the func round.
