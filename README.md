@@ -30,9 +30,10 @@ unchanged. A rerun on a clean checkout (`runs/2026-12-25-release-2.0-rerun.rst`)
 register clock pin over the flow's bar: the worst read 0.182 ns at the slow corner, extracted,
 against 0.558 ns in the release 2.0 run, and reached the GDS. The sign-off's clocks, slack,
 electrical and antenna checks pass on it (clock-pin slew 135.5 ps at the typical corner, setup
-+0.059 ns, hold +0.027 ns), and so do its own checks and netlist tests, apart from current
-density, which reads the sign-off's IR data. Its full sign-off, with drc, has not run: the flow took until 09:00 UTC, after two restarts of the global route stage, and the sign-off
-takes about 90 minutes. No release tag was set.
++0.059 ns, hold +0.027 ns), and so do its own checks and netlist tests, apart from current density,
+which reads the sign-off's IR data. Its full sign-off, with drc, has not run: the flow took until
+09:00 UTC, after two restarts of the global route stage, and the sign-off takes about 90 minutes.
+No release tag was set.
 
 The previous release is **release 1.2**, tag `release-1.2` (commit 2d8abbf). Its figures, records
 and README are that commit's; it is not signed off (SIGNOFF OPEN, the `routing.top_layer`
