@@ -143,6 +143,11 @@ NW.b1 markers              2                            drc not run
 netlist BIST               fails                        passes, 8 of 8 stuck bits
 =========================  ===========================  ===========================
 
-Not run on this database: drc, lvs, routing, power, ir, gatesim, equiv, rtl and the other checks
-of a full sign-off, the current density check, ``make power_breakdown`` and ``make handoff``.
+A second partial run, ``--only power,ir --out build/signoff_power -j 6`` from 09:10 UTC, passed
+power (``PASS  power        5 of 5 items passed, 463 s``); its ir check had not ended when this
+record was written, so neither its figures nor the power figure are recorded here.
+
+Not run on this database: drc, lvs, routing, ir (unfinished), gatesim, equiv, rtl and the other
+checks of a full sign-off, the current density check, ``make power_breakdown`` and ``make
+handoff``.
 The hold slack of +0.027 ns at the fast corner is half the release 2.0 run's.
