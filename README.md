@@ -176,8 +176,8 @@ review finding or a failing test.
   delay passes on the rerun's final netlist, so the cause of that failure is not proven.
 - The release 2.0 run wrote no hand-off views, and its power breakdown had not finished when it
   was recorded.
-- The release 2.0 rerun's sign-off is not complete: drc (about 90 minutes), lvs, routing, power,
-  ir, gatesim, equiv, rtl and the rest of a full run, the current density check, the power
+- The release 2.0 rerun's sign-off is not complete: drc (about 90 minutes), lvs, routing, ir,
+  gatesim, equiv, rtl and the rest of a full run (power passed in a partial run), the current density check, the power
   breakdown and the hand-off views are still to run on its final database, and release 2.0 is
   tagged only once that run ends with no failing check. Unbroken, the flow to the GDS takes about
   4 h 15 min and the sign-off about 1 h 30 min, so a release run must start at the beginning of
