@@ -6,6 +6,10 @@ pins, 371.5 ps) and DRC (two NW.b1 markers), and its netlist BIST test failed. T
 the same RTL (a1bc053, unchanged since) with three flow and test changes, on a fresh clone beside
 the project with its build folder linked to an empty folder under /var/cache.
 
+This run is release 2.0 (tag ``release-2.0``). Its full sign-off ran in the following session on
+the same build folder and ended SIGNOFF OPEN, with only the ``tool:`` row open (Full sign-off,
+below).
+
 Causes and changes
 ------------------
 
@@ -147,7 +151,89 @@ A second partial run, ``--only power,ir --out build/signoff_power -j 6`` from 09
 power (``PASS  power        5 of 5 items passed, 463 s``); its ir check had not ended when this
 record was written, so neither its figures nor the power figure are recorded here.
 
-Not run on this database: drc, lvs, routing, ir (unfinished), gatesim, equiv, rtl and the other
-checks of a full sign-off, the current density check, ``make power_breakdown`` and ``make
-handoff``.
 The hold slack of +0.027 ns at the fast corner is half the release 2.0 run's.
+
+Full sign-off (release 2.0)
+---------------------------
+
+In the next session the same checkout was moved on with ``git pull`` to 3bf4f5f, whose flow,
+constraint and RTL files are those of the run (the content stamps of every synthesis and
+placement stage were unchanged, and ``make -n`` listed no back-end stage but the keep-out
+checks). ``make signoff ROUTE_REPAIR=repair SIGNOFF="signoff run signoff/doris.toml --record"``
+then ran from 09:45 UTC: the keep-out check and its failure on the bad copy, the full sign-off
+(``-j 12``, ended 12:06 UTC, drc alone 7,109 s), the own checks, the netlist tests and the power
+breakdown. Nothing of the flow was rebuilt. The sign-off's summary::
+
+    PASS  drc          3 of 3 items passed, 7109 s
+    PASS  lvs          22 of 22 items passed, 3114 s
+    OPEN  routing      5 of 6 items passed, 2054 s
+            fail top_layer: 46 nets above Metal5: adc_clk on TopMetal2 at 105.000 381.000 um, ...
+    PASS  ir           2 of 2 items passed, 1756 s
+    PASS  power        5 of 5 items passed, 1222 s
+    PASS  gatesim      22 of 22 items passed, 1108 s
+    PASS  mutants      2 of 2 items passed, 1320 s
+    PASS  coverage     3 of 3 items passed, 438 s
+    figures: ... power_mw=34.026 period_ns=8.333 setup_slack_ns=0.059072 hold_slack_ns=0.027391
+    SIGNOFF OPEN doris (not signed off): 29 passed; open: routing; not applicable: frozen,
+    rebuilt, levels, record
+
+The one open item is ``routing.top_layer``, the ``tool:`` row, tried again with signoff 1.6d: the
+same 46 port nets on the bond pads' TopMetal2. Figures from the report:
+
+=========================  ==================================================================
+Item                       Result
+=========================  ==================================================================
+setup, func and bist       +0.059 ns (slow), ``scan_in[1]`` to a front end B phase register's
+                           scan data pin
+shift                      recovery +0.411 ns (slow, ``rst_n`` to a BIST collar register),
+                           setup +1.016 ns
+hold                       +0.027 ns (fast, func, shift and bist), a lane register to the
+                           scheduler's ``walk_beacon[0]`` scan data pin
+clock-pin slew             135.5 ps at the typical corner, 0 of 8,986 pins over
+port skew                  shift core_clk 0.912 ns (bar 1.2); func spi_sclk 0.642 ns (bar 3),
+                           adc_clk 0.046 ns (bar 0.625)
+power                      34.026 mW on the workload (typical corner): clock 10.79, registers
+                           16.69, logic 5.33, SRAMs 1.16, pads 0.05 mW
+IR drop                    VDD 3.28 mV (0.27%), VSS 2.27 mV (0.19%), bar 1.6% at the check
+drc                        passes; 931 markers inside black boxes where a bond pad meets its
+                           I/O cell are not counted
+lvs                        passes: 200,193 instances, 69,681 nets and 50 ports compared
+coverage                   98.7% of lines, 98.2% of branches (98.6% and 98.1% by the design's
+                           own bench alone)
+mutants                    96.7% and 100% (93.3% and 100% by the design's own bench alone);
+                           survivor 21 as before
+size and placement         53,738 logic cells, 111,720 cells in the synthesized netlist; 69,587
+                           placed cells
+=========================  ==================================================================
+
+``--record`` wrote the run's 18 figures to ``runs/signoff.csv``.
+
+Own checks, netlist tests and power breakdown of ``make signoff``::
+
+    PASS current_density: 1983737 segments of VDD, VSS, 1983737 judged, 0 unplaced; worst VSS
+         Metal1 (1720.14, 876.63) to (1720.24, 876.96), 0.066 mA on 0.26 um at 1.25 times the
+         workload = 25.5% of the DC limit (bar 70%)
+    PASS reset_xcheck, decap_share (87.55%), spare_cells (2.07%, 126.7 um), signal_layers,
+         utilization (53.11%): as in the hand runs above
+    PASS netlist_bist: 6_final.v, 8 SRAMs pass March C- in 5141 cycles, and 8 of 8 stuck-bit runs
+         raise bist_fail
+    PASS scan_shift: 6 chains, 8984 flops, every pattern arrived intact after exactly its chain
+         length
+    power_breakdown: total 34.325 mW, 200193 instances, 3696 in the clock network; against
+         34.026 mW: 0.88% (margin 1.0%)
+
+By class, the breakdown reads clock buffers 10.688 mW, clock gates 0.346, registers 16.950,
+combinational logic 4.000, repair buffers 0.832, hold buffers 0.236 and SRAMs 1.155 mW; by unit,
+the lanes 15.298 mW and the shared clock tree 4.500 mW lead. 851 of 9,178 registers still run
+free while they hold (4.259 mW), most in the register port (157), the sample buffer (140) and the
+measurement unit (123).
+
+Hand-off views
+--------------
+
+``make handoff`` then wrote every view from this run's final database into build/handoff in
+226 s: the GDS, the LVS netlist, the LEF abstract, Liberty and SPEF at the slow, typical and fast
+corners (each Liberty view in a session of its own), the SDC of func, shift and bist, the pad
+list and the spare-cell map (96 clusters, 1,554 cells, none used). The pad list and the spare-cell
+map in ``flow/handoff`` were written again from this database; before, they were those of
+release 1.2's ECO database.

@@ -206,13 +206,13 @@ slack in that clock's group; "overall" includes the ``spi_cs_n`` crossing (revie
      - 0 router markers; drc 2 NW.b1 markers, lvs passes
      - 3.08
      - release-2.0
-   * - release 2.0 rerun: clean checkout, rows 2.4 um from the srams, clock leaves split at global route (ddd0ad9)
-     - GDS; own checks and netlist tests pass; sign-off not run in full
-     - routed -0.176 before the route repair; +0.06 after it (final stage, slow)
+   * - release 2.0 rerun: clean checkout, rows 2.4 um from the srams, clock leaves split at global route (ddd0ad9), sign-off after a pull to 3bf4f5f; tag release-2.0
+     - SIGNOFF OPEN (29 passed; open: routing, the tool: row); own checks and netlist tests pass
+     - routed -0.176 before the route repair; +0.059 in sign-off (slow)
      - 0.00
-     - +0.03 (final stage)
+     - +0.027 (sign-off, fast)
      - 0
-     - 0 router markers; drc not run
+     - 0 router markers; drc and lvs pass
      - 3.08
      - release-2.0-rerun
 

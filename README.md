@@ -9,7 +9,7 @@ input. A host reaches the registers and memories over SPI. The chip is one flat 
 `doris_chip`, with a 72-site pad ring on a 2.48 mm die, eight SRAM macros and about 47,000 logic
 cells.
 
-![routed design, release 2.0 run](runs/figures/final_release_2_0.png)
+![routed design, release 2.0](runs/figures/final_release_2_0_rerun.png)
 
 The main branch holds **revision B**: release 1.2's function, with CONTROL[3] EPOCH_FALLING now in
 the RTL, implemented again for at most 41.9 mW of core power on the testbench's workload, 10%
@@ -19,54 +19,48 @@ registers of the core clock, clock-tree leaves sized to their load without dummy
 spare flops behind their cluster's closed gate. The RTL of commit a1bc053 also mends three
 measurement faults (the RTL freeze table below).
 
-**Release 2.0 is not signed off.** The release 2.0 run, on a clean checkout of a1bc053, ended
-**SIGNOFF FAIL** on two checks (27 passed): five clock pins of the core clock read up to 371.5 ps
-of slew at the typical corner against 150 ps, and DRC found two NW.b1 markers. Its own netlist
-BIST test also failed. `routing.top_layer` stays open as the `tool:` row. The record is
-`runs/2026-12-24-release-2.0.rst`, and its figures are in the table below.
-
-The causes are mended in the flow and in the netlist BIST test (Open items), with the RTL
-unchanged. A rerun on a clean checkout (`runs/2026-12-25-release-2.0-rerun.rst`) routed with no
-register clock pin over the flow's bar: the worst read 0.182 ns at the slow corner, extracted,
-against 0.558 ns in the release 2.0 run, and reached the GDS. The sign-off's clocks, slack,
-electrical and antenna checks pass on it (clock-pin slew 135.5 ps at the typical corner, setup
-+0.059 ns, hold +0.027 ns), and so do its own checks and netlist tests, apart from current density,
-which reads the sign-off's IR data. Its full sign-off, with drc, has not run: the flow took until
-09:00 UTC, after two restarts of the global route stage, and the sign-off takes about 90 minutes.
-No release tag was set.
+The current release is **release 2.0**, tag `release-2.0`: revision B with the RTL of a1bc053,
+built by the release 2.0 rerun on a clean checkout and signed off at 3bf4f5f, whose flow,
+constraint and RTL files are the run's (`runs/2026-12-25-release-2.0-rerun.rst`). Its sign-off
+ended **SIGNOFF OPEN**: 29 checks passed and one is open, `routing.top_layer`, the `tool:` row
+(Open items). **Release 2.0 is therefore not signed off.** Core power on the workload is 34.026 mW
+against at most 41.9 mW. The first release 2.0 run (`runs/2026-12-24-release-2.0.rst`) had ended
+SIGNOFF FAIL on clock-pin slew and two NW.b1 markers, and its netlist BIST test failed; the flow
+and the test were changed for those (Open items), the RTL was not.
 
 The previous release is **release 1.2**, tag `release-1.2` (commit 2d8abbf). Its figures, records
 and README are that commit's; it is not signed off (SIGNOFF OPEN, the `routing.top_layer`
 `tool:` row). `make release_1_2` rebuilds and signs it off from a worktree of that commit
-(build/release-1.2, about five hours), since main no longer carries ECO 1's scripts or its sign-off
-configuration.
+(build/release-1.2, about five hours), since main's build no longer runs ECO 1. Its scripts,
+RTL patch and sign-off configuration stay in `eco/release-1.2`, copied unchanged from 2d8abbf, the
+commit at which they run; main's build and CI do not read them.
 
-## Release 2.0 run
+## Release 2.0
 
-Every figure is from the release 2.0 run: `make gds` on a clean checkout of a1bc053 with the route
-repair stopped after its func round (`ROUTE_REPAIR=repair`), then `make signoff ROUTE_REPAIR=repair
-SIGNOFF="signoff run signoff/doris.toml --record"` in the same checkout at dbe9b8e, whose sign-off
-is named "sign-off" below.
+Every figure is from the release 2.0 rerun: `make gds ROUTE_REPAIR=repair` on a clean checkout
+(flow files of ddd0ad9, RTL of a1bc053) to the GDS, then `make signoff ROUTE_REPAIR=repair
+SIGNOFF="signoff run signoff/doris.toml --record"` in the same checkout after `git pull` to
+3bf4f5f, which rebuilt nothing of the flow. Its sign-off is named "sign-off" below.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core power on the workload | at most 41.9 mW | 33.541 mW, 28.0% below release 1.2's 46.578 mW: clock 10.39 mW, registers 16.68 mW, logic 5.23 mW, SRAMs 1.17 mW (the check's own classes) | sign-off (power) |
-| core clock | 120 MHz at the slow corner, hold at every corner | setup +0.059 ns (func and bist), shift +0.848 ns; hold +0.054 ns (fast corner), the worst of every mode at every corner | sign-off (slack) |
-| clock trees | clock-pin slew within 150 ps at the typical corner, port registers near their clock's mean | **fails**: 5 of 8,986 clock pins over, worst 371.5 ps at `u_state_port_b.memory_write_data[58]`, in every mode; the other 18 items pass | sign-off (clocks) |
+| core power on the workload | at most 41.9 mW | 34.026 mW, 26.9% below release 1.2's 46.578 mW: clock 10.79 mW, registers 16.69 mW, logic 5.33 mW, SRAMs 1.16 mW (the check's own classes); the breakdown by class and unit reads 34.325 mW, 0.88% off | sign-off (power); power breakdown of the run |
+| core clock | 120 MHz at the slow corner, hold at every corner | setup +0.059 ns (func and bist); shift: recovery +0.411 ns, setup +1.016 ns; hold +0.027 ns (fast corner), the worst of every mode at every corner | sign-off (slack) |
+| clock trees | clock-pin slew within 150 ps at the typical corner, port registers near their clock's mean | slew 135.5 ps, the worst of 8,986 clock pins, none over, in every mode; port skew 0.912 ns against 1.2 (core_clk in shift); all 21 items pass | sign-off (clocks) |
 | electrical | Liberty and SDC limits on slew, capacitance and fanout at every corner | no pin over in any mode at any corner | sign-off (electrical) |
-| IR drop | static drop at most 2% per rail at 1.25 times the workload | VDD 3.10 mV (0.26%), VSS 2.31 mV (0.19%), fed at the six supply pads | sign-off (ir) |
-| current density | under 70% of the DC limit at 1.25 times the workload | 28.5% (VSS Metal1), every one of 1,986,537 segments placed | own check on the sign-off's IR data |
-| decap | in all free row space, at least 4% of placed cell area | 88.38% of placed cell area | own checks |
-| spare cells | about 2% of instances, a cluster within 150 um of every core point | 2.09%, every cell site within 126.7 um (points inside SRAMs up to 259.9 um) | own checks |
-| utilization | 52% at placement start | 51.7% at placement start; 53.07% in the utilization check | flow report; own checks |
-| size | about 31,000 cells (estimate) | 53,738 logic cells and 111,720 cells in the synthesized netlist, 69,013 placed cells | sign-off (size, placement) |
+| IR drop | static drop at most 2% per rail at 1.25 times the workload | VDD 3.28 mV (0.27%), VSS 2.27 mV (0.19%), fed at the six supply pads | sign-off (ir) |
+| current density | under 70% of the DC limit at 1.25 times the workload | 25.5% (VSS Metal1), every one of 1,983,737 segments placed | own check on the sign-off's IR data |
+| decap | in all free row space, at least 4% of placed cell area | 87.55% of placed cell area | own checks |
+| spare cells | about 2% of instances, a cluster within 150 um of every core point | 2.07%, every cell site within 126.7 um (points inside SRAMs up to 259.3 um) | own checks |
+| utilization | 52% at placement start | 51.7% at placement start; 53.11% in the utilization check | flow log (placement); own checks |
+| size | about 31,000 cells (estimate) | 53,738 logic cells and 111,720 cells in the synthesized netlist, 69,587 placed cells | sign-off (size, placement) |
 | scan | six chains balanced within 5% | six chains, 8,984 flops; the shift simulation passes on the final netlist | netlist tests of the run |
-| memory BIST on the final netlist | March C- passes from the pins, a stuck bit raises bist_fail | **fails**: the fault-free run raises bist_fail at cycle 2,319 (bist_done after 5,139 cycles) and reads STATUS 0 at the end; the sign-off's gatesim, whose bist run uses the same netlist, passes (Open items) | netlist tests of the run |
+| memory BIST on the final netlist | March C- passes from the pins, a stuck bit raises bist_fail | passes in 5,141 cycles, and a stuck bit in each of the eight SRAMs raises bist_fail (flop and latch models with 0.1 ns from clock to Q) | netlist tests of the run |
 | antenna | no violation | none | sign-off (antenna) |
-| DRC | clean | **fails**: 2 markers of NW.b1 (PWell width between NWell regions of different nets, 1.8 um) at (1008.26, 1327.60) and (1008.26, 978.20); 931 pad-exit markers inside black boxes not counted | sign-off (drc, 5,221 s) |
-| LVS and routing | clean on the final GDS | LVS passes (22 of 22); routing passes every item but the ports' top layer (the `tool:` row, tried again: the same 46 nets) | sign-off (lvs, routing) |
-| router | no violation after detailed routing | 0 markers after 14 passes of detailed routing, after its antenna round, and after each route repair round and its diode rounds | flow logs of the run |
-| function | bench, coverage and mutants | bench 16 of 16; coverage 98.6% of lines and 98.1% of branches by the own bench; mutants 2 of 2 (93.3% and 100% by the own bench, survivor 21 as before); gatesim 22 of 22; equiv and rtl pass | sign-off (bench, coverage, mutants, gatesim, equiv, rtl) |
+| DRC | clean | drc passes (7,109 s); 931 pad-exit markers inside black boxes are not counted | sign-off (drc) |
+| LVS and routing | clean on the final GDS | LVS passes (22 of 22; 200,193 instances, 69,681 nets, 50 ports); routing passes every item but the ports' top layer (the `tool:` row, tried again with signoff 1.6d: the same 46 nets) | sign-off (lvs, routing) |
+| router | no violation after detailed routing | 0 markers after 12 passes of detailed routing, after its antenna round, and after the route repair's shift and func rounds and their diode rounds | flow logs of the run |
+| function | bench, coverage and mutants | bench 16 of 16; coverage 98.7% of lines and 98.2% of branches (98.6% and 98.1% by the own bench alone); mutants 96.7% and 100% (93.3% and 100% by the own bench alone, survivor 21 as before); gatesim 22 of 22; faults 2 of 2; equiv and rtl pass | sign-off (bench, coverage, mutants, gatesim, faults, equiv, rtl) |
 | keep-out | no Metal1 to Metal5 in the process monitor's keep-out | no shape (and the check fails on a copy with a Metal3 box there) | keep-out check of the run |
 
 ## Release 1.2 (previous release)
@@ -115,10 +109,11 @@ The runs are recorded in `runs/`, and `runs/index.rst` has the table of flow run
 
 ## RTL freeze
 
-The RTL is frozen at commit 6ba85e4. The outline follows from its measured area at placement
+The RTL was frozen at commit 6ba85e4. The outline follows from its measured area at placement
 start: core 1,753.92 x 1,753.92 um, die 2,479.68 x 2,479.68 um (die_area_um2 6,148,813), 51.3%
 utilization of the core less the keep-out. A later RTL change needs a reason from a report, a
-review finding or a failing test.
+review finding or a failing test; each is in the table below. Release 2.0 is built from the RTL
+of a1bc053, the last row, at 51.7% utilization at placement start in its run.
 
 | commit | change | reason |
 |---|---|---|
@@ -159,29 +154,24 @@ review finding or a failing test.
 - The BIST inside checks (macro-pin watcher, stuck read bits, the `bist_active` check) run in an
   extra bench, which counts for coverage and mutants but not for the bench check or gatesim.
   In the mutants check the `bist_active` watcher cannot bind and is skipped with a note.
-- The release 2.0 run's clock-pin slew (five pins up to 371.5 ps at the typical corner) came from
-  leaves whose wires run round an SRAM, which the tree stage's placement estimate does not see.
-  The global route stage now sizes and splits such leaves on its own parasitics
-  (`flow/clock_leaves.tcl`); in the rerun the worst register clock pin read 0.182 ns at the slow
-  corner once routed, against 0.558 ns, and the sign-off's clocks check passes on its final
-  database (135.5 ps at the typical corner, 0 of 8,986 pins over).
-- The release 2.0 run's two NW.b1 markers stood between the sample buffer SRAMs' east edge NWell
-  and a clock gate's NWell 1.75 um away. Rows now stop 2.4 um short of an SRAM in x. The rerun's
-  drc has not been run yet.
-- The netlist BIST test failed on the release 2.0 run's netlist. The kit's flop models change Q in
-  the delta of their clock edge, so that behind revision B's clock gates and delay cells a
+- The first release 2.0 run's clock-pin slew (five pins up to 371.5 ps at the typical corner) came
+  from leaves whose wires run round an SRAM, which the tree stage's placement estimate does not
+  see, and its two NW.b1 markers from a clock gate's NWell 1.75 um from the sample buffer SRAMs'
+  east edge NWell. The global route stage now sizes and splits such leaves on its own parasitics
+  (`flow/clock_leaves.tcl`), and rows stop 2.4 um short of an SRAM in x; release 2.0 passes the
+  clocks check (135.5 ps) and drc. The leaf step runs once, at global route: a leaf that the
+  route repair's rounds lengthen later is judged only by the sign-off.
+- The netlist BIST test failed on the first release 2.0 run's netlist. The kit's flop models change
+  Q in the delta of their clock edge, so that behind revision B's clock gates and delay cells a
   register can take its driver's new value at the same edge in Icarus (six registers did so on the
-  rerun's clock-tree netlist). The test now gives the flop and latch models 0.1 ns from clock to Q
-  in a run-time copy. The release 2.0 run's failing netlist was not kept, and the test without the
-  delay passes on the rerun's final netlist, so the cause of that failure is not proven.
-- The release 2.0 run wrote no hand-off views, and its power breakdown had not finished when it
-  was recorded.
-- The release 2.0 rerun's sign-off is not complete: drc (about 90 minutes), lvs, routing, ir,
-  gatesim, equiv, rtl and the rest of a full run (power passed in a partial run), the current density check, the power
-  breakdown and the hand-off views are still to run on its final database, and release 2.0 is
-  tagged only once that run ends with no failing check. Unbroken, the flow to the GDS takes about
-  4 h 15 min and the sign-off about 1 h 30 min, so a release run must start at the beginning of
-  a session.
+  release 2.0 rerun's clock-tree netlist). The test now gives the flop and latch models 0.1 ns from
+  clock to Q in a run-time copy. The failing netlist was not kept, and the test without the delay
+  passes on release 2.0's final netlist, so the cause of that failure is not proven.
+- Hold at the fast corner is +0.027 ns in release 2.0 (+0.054 ns in the first release 2.0 run), a
+  lane register to a scheduler register's scan data pin, in func, shift and bist alike.
+- Unbroken, the flow to the GDS takes about 4 h 15 min on this machine and the full sign-off about
+  2 h 20 min (drc alone 2 h), so a release run does not fit one working session with its
+  sign-off; release 2.0's sign-off ran in the session after its flow, on the same build folder.
 - The route repair's rounds each rerun the detailed router's first passes over the whole die
   (about 30 minutes a round in the release 2.0 run, 605 markers in the first pass for 9 touched
   nets), which is what made the release run stop the chain after the func round.
@@ -218,12 +208,22 @@ review finding or a failing test.
 
 ## Releases
 
-The release 2.0 run (revision B, RTL of a1bc053) ran on a clean checkout with an empty build
-folder: `make gds` from 21:31 UTC, stopped after the route repair's func round and continued
-with `ROUTE_REPAIR=repair` to the GDS at 01:46, then `make signoff ROUTE_REPAIR=repair
-SIGNOFF="signoff run signoff/doris.toml --record"` after `git pull` to dbe9b8e, which rebuilt
-nothing (`runs/2026-12-24-release-2.0.rst`). It ended SIGNOFF FAIL on clock-pin slew, so no tag
-was set; `--record` renewed `runs/signoff.csv` with its figures.
+Release 2.0 is tag `release-2.0`, and its record is `runs/2026-12-25-release-2.0-rerun.rst`. A
+clean clone beside the project, its build folder linked to an empty folder under /var/cache, ran
+`make gds ROUTE_REPAIR=repair` from 03:46 UTC on 2026-12-25 to the GDS at 08:59 (the global route
+stage stopped twice in its new clock-leaf step and ran to the end from 05:16 on ddd0ad9, whose
+fixes changed no earlier stage). After `git pull` to 3bf4f5f, which changes no flow, constraint or RTL file,
+`make signoff ROUTE_REPAIR=repair SIGNOFF="signoff run signoff/doris.toml --record"` ran in the
+same checkout from 09:45 UTC, rebuilt nothing of the flow, and ended SIGNOFF OPEN (29 passed;
+open: routing, the `tool:` row) at 12:06, with the own checks, netlist tests and power breakdown
+passing after it; `--record` renewed `runs/signoff.csv` with its figures, and `make handoff`
+wrote every hand-off view from its final database. Because of the `tool:` row the release is not
+signed off. The tag is on the commit that records the run, which changes only documents and
+`runs/signoff.csv` against 3bf4f5f.
+
+The first release 2.0 run (RTL of a1bc053, flow before eef5e02) ran on a clean checkout from
+21:31 UTC on 2026-12-24 and ended SIGNOFF FAIL on clock-pin slew and drc
+(`runs/2026-12-24-release-2.0.rst`); no tag was set.
 
 Release 1.2 is tag `release-1.2` (commit 2d8abbf), and its record is
 `runs/2026-12-23-release-1.2.rst`. It is rebuilt from that commit alone, with `make release_1_2`.
@@ -235,8 +235,8 @@ slack, clocks and electrical, which then failed only on their own stale pending 
 stopped. Commit f4322e6 takes those rows out and adds documents and the loop update's proof; it
 changes no flow or constraint file. After `git pull` to it, `make signoff` ran again in the same
 checkout, rebuilt nothing and ended SIGNOFF OPEN after 56 minutes of sign-off and 10 of own checks
-and netlist tests (`runs/2026-12-23-release-1.1.rst`). The figures in the table above and
-`runs/signoff.csv` are that run's, and `make handoff` built every hand-off view from its final
+and netlist tests (`runs/2026-12-23-release-1.1.rst`). The figures in release 1.2's base table
+are that run's, and `make handoff` built every hand-off view from its final
 database. Because of the `tool:` row the release is not signed off.
 
 Release 1.2 is ECO 1 on release 1.1's database. The
@@ -253,9 +253,8 @@ Release 1.0 is commit b7a6546 (tag `release-1.0`), from the same kind of run on 
 (`runs/2026-12-22-release-1.0.rst`). It ended SIGNOFF FAIL on one pad input's slew, with func and
 bist setup, shift recovery and one clock pin's slew open.
 
-Every failing sign-off check has its row in `signoff/pending`, except the clock-pin slew and the
-DRC of the release 2.0 run, first misses whose fixes are in the flow and wait for the rerun's
-sign-off (Open items).
+Release 2.0's one open sign-off check, `routing.top_layer`, has its `tool:` row in
+`signoff/pending`; no other check of that run fails.
 
 ## Building and testing
 
@@ -303,6 +302,7 @@ in flow/handoff, beside their generators.
 |---|---|
 | rtl/ | SystemVerilog, one module per file; top `doris_chip`, core `doris_core` (revision B) |
 | eco/epoch_edge_select/ | the bench patch of ECO 1 (release 1.2), applied to a copy of tb/ for every bench run |
+| eco/release-1.2/ | ECO 1's scripts, RTL patch and sign-off configuration as they run at commit 2d8abbf (release 1.2), outside main's build and CI |
 | tb/ | the self-checking top-level testbench and its vectors, the BIST bench that watches the memories and the BIST controller from inside, the epoch edge bench (`epoch_edge_tb`) and the measurement bench (`measurement_tb`); the three extra benches run in the coverage and mutants checks |
 | model/ | the bit-exact reference model and the vector generator |
 | constraints/ | SDC by mode: func, shift, bist |
