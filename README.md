@@ -218,8 +218,9 @@ same checkout from 09:45 UTC, rebuilt nothing of the flow, and ended SIGNOFF OPE
 open: routing, the `tool:` row) at 12:06, with the own checks, netlist tests and power breakdown
 passing after it; `--record` renewed `runs/signoff.csv` with its figures, and `make handoff`
 wrote every hand-off view from its final database. Because of the `tool:` row the release is not
-signed off. The tag is on the commit that records the run, which changes only documents and
-`runs/signoff.csv` against 3bf4f5f.
+signed off. The tag is on the commit that records the run. Against 3bf4f5f it changes documents,
+`runs/signoff.csv`, the pad list and spare-cell map that `make handoff` wrote, and the ECO 1
+copies in `eco/release-1.2`, which no stage reads; no flow, constraint, RTL or bench file.
 
 The first release 2.0 run (RTL of a1bc053, flow before eef5e02) ran on a clean checkout from
 21:31 UTC on 2026-12-24 and ended SIGNOFF FAIL on clock-pin slew and drc
