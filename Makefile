@@ -232,11 +232,12 @@ $(BENCH)/design.json: $(STAMPS)/bench_source
 	$(PYTHON) scripts/bench_source.py --patches $(BENCH_PATCHES) --out $(BENCH)
 
 # release 1.2 (the base database of release 1.1 and ECO 1 on it) is rebuilt and signed off from its
-# own commit, in a worktree under build/
+# own commit (2d8abbf, tag release-1.2), named by its hash, since a new clone may lack the tag,
+# in a worktree under build/
 RELEASE_1_2 = build/release-1.2
 .PHONY: release_1_2
 release_1_2:
 	rm -rf $(RELEASE_1_2)
 	git worktree prune
-	git worktree add --detach $(RELEASE_1_2) release-1.2
+	git worktree add --detach $(RELEASE_1_2) 2d8abbf
 	$(MAKE) -C $(RELEASE_1_2) signoff

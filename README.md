@@ -19,7 +19,7 @@ registers of the core clock, clock-tree leaves sized to their load without dummy
 spare flops behind their cluster's closed gate. The RTL of commit a1bc053 also mends three
 measurement faults (the RTL freeze table below).
 
-The current release is **release 2.0**, tag `release-2.0`: revision B with the RTL of a1bc053,
+The current release is **release 2.0**, tag `release-2.0` (commit f6ddcf4): revision B with the RTL of a1bc053,
 built by the release 2.0 rerun on a clean checkout and signed off at 3bf4f5f, whose flow,
 constraint and RTL files are the run's (`runs/2026-12-25-release-2.0-rerun.rst`). Its sign-off
 ended **SIGNOFF OPEN**: 29 checks passed and one is open, `routing.top_layer`, the `tool:` row
@@ -208,7 +208,7 @@ of a1bc053, the last row, at 51.7% utilization at placement start in its run.
 
 ## Releases
 
-Release 2.0 is tag `release-2.0`, and its record is `runs/2026-12-25-release-2.0-rerun.rst`. A
+Release 2.0 is tag `release-2.0` (commit f6ddcf4), and its record is `runs/2026-12-25-release-2.0-rerun.rst`. A
 clean clone beside the project, its build folder linked to an empty folder under /var/cache, ran
 `make gds ROUTE_REPAIR=repair` from 03:46 UTC on 2026-12-25 to the GDS at 08:59 (the global route
 stage stopped twice in its new clock-leaf step and ran to the end from 05:16 on ddd0ad9, whose
