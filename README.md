@@ -173,11 +173,11 @@ of a1bc053, the last row, at 51.7% utilization at placement start in its run.
   2 h 20 min (drc alone 2 h), so a release run does not fit one working session with its
   sign-off; release 2.0's sign-off ran in the session after its flow, on the same build folder.
 - The route repair's rounds each rerun the detailed router's first passes over the whole die
-  (about 30 minutes a round in the release 2.0 run, 605 markers in the first pass for 9 touched
-  nets), which is what made the release run stop the chain after the func round.
+  (about 30 minutes a round in the first release 2.0 run, 605 markers in the first pass for 9 touched
+  nets), which is why the release 2.0 runs stopped the chain after the func round (`ROUTE_REPAIR=repair`).
 - Detailed routing spends its last passes on one spot at the measurement SRAM's north-west corner
-  (the first pins of its north row, beside the N-S traffic along its west edge): all three revision
-  B netlists routed this session left their stubborn markers there, and the rehearsal's seventh and
+  (the first pins of its north row, beside the N-S traffic along its west edge): the three revision
+  B netlists routed before the first release 2.0 run left their stubborn markers there, and the rehearsal's seventh and
   eighth passes took 5.6 and 16.3 minutes on it alone. No relief (cell keep-out or routing capacity
   cut at that corner) has been tried yet.
 - Revision B's global route and its repairs use the extraction's own per-layer figures
