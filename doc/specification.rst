@@ -667,10 +667,11 @@ each pass it copies each active lane's snapshot into the record. The first copy 
 to the record's header. The record is complete after pass 7 of block k. The header is then
 written, ``meas_ready`` rises and EPOCH_COUNT increments.
 
-``meas_ready`` is high while a completed record has not been acknowledged. Each MEAS_ACK write
-acknowledges one record, so after two completions ``meas_ready`` stays high through the first
-MEAS_ACK and falls at the second. A completion in the cycle of a MEAS_ACK is counted first. An
-epoch that arrives while one is still pending is dropped and sets STATUS.EPOCH_MISSED.
+``meas_ready`` is high while one of the two records in the memory has completed and has not been
+acknowledged. Each MEAS_ACK write acknowledges one record and the count stops at two, so after two
+or more completions ``meas_ready`` stays high through the first MEAS_ACK and falls at the second.
+A completion in the cycle of a MEAS_ACK is counted first. An epoch that arrives while one is still
+pending is dropped and sets STATUS.EPOCH_MISSED.
 
 Epoch edge select
 -----------------
