@@ -34,10 +34,16 @@ proc net_pins {net} {
   }
   lsort $names
 }
+# and which nets have a wire: repair_timing's hold repair can end with no cell added or resized and a
+# net without its wire, its pins as before
 set pins_before [dict create]
+set wired_before [dict create]
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
     dict set pins_before [$net getName] [net_pins $net]
+    if {[$net getWire] ne "NULL"} {
+      dict set wired_before [$net getName] 1
+    }
   }
 }
 
@@ -286,7 +292,8 @@ insert_decap -target_cap 10000 -cells {sg13g2_decap_8 0.037 sg13g2_decap_4 0.018
 global_connect
 check_placement -verbose
 
-# the router keeps no wire on a net whose pins moved, changed or are new
+# the router keeps no wire on a net whose pins moved, changed or are new, and routes every net that
+# has lost its wire
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -305,7 +312,8 @@ foreach inst [$block getInsts] {
 foreach net [$block getNets] {
   set name [$net getName]
   if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} &&
-      (![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net])} {
+      (![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net] ||
+       ([dict exists $wired_before $name] && [$net getWire] eq "NULL"))} {
     dict set touched $name $net
   }
 }
@@ -337,5 +345,20 @@ while {[check_antennas] && $rounds < 3} {
 }
 check_antennas -report_file $flow_dir/reports/antennas_$tag.rpt
 global_connect
+
+# the round writes no database in which a net of two or more pins that had a wire, or that it
+# routed again, has none
+set unrouted {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {([dict exists $wired_before $name] || [dict exists $touched $name]) && [$net getWire] eq "NULL" &&
+      [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+    lappend unrouted $name
+  }
+}
+if {[llength $unrouted] > 0} {
+  error "route repair, $tag: [llength $unrouted] nets without a wire: [lrange $unrouted 0 9]"
+}
+puts "route repair, $tag: every net that had a wire or was routed again has one"
 
 write_db $flow_dir/$::env(REPAIR_OUTPUT).odb
