@@ -215,6 +215,15 @@ slack in that clock's group; "overall" includes the ``spi_cs_n`` crossing (revie
      - 0 router markers; drc and lvs pass
      - 3.08
      - release-2.0-rerun
+   * - default chain: clean build of 1f07792 through the eco and sizing rounds (a net left without its wire), then those rounds again on 9d2f992
+     - SIGNOFF OPEN (30 passed; open: routing, the tool: row); own checks pass
+     - +0.119 (func and bist setup, sign-off)
+     - 0.00
+     - +0.027 (sign-off, fast)
+     - 0
+     - 0 router markers; drc and lvs pass
+     - 3.08
+     - default-chain
 
 Other records: trial synthesis and the lane count (trial-synthesis), the bench, mutants and
 coverage on the RTL (function-checks), the global-route estimate against the extraction on

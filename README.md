@@ -169,9 +169,21 @@ of a1bc053, the last row, at 51.7% utilization at placement start in its run.
   passes on release 2.0's final netlist, so the cause of that failure is not proven.
 - Hold at the fast corner is +0.027 ns in release 2.0 (+0.054 ns in the first release 2.0 run), a
   lane register to a scheduler register's scan data pin, in func, shift and bist alike.
-- Unbroken, the flow to the GDS takes about 4 h 15 min on this machine and the full sign-off about
-  2 h 20 min (drc alone 2 h), so a release run does not fit one working session with its
-  sign-off; release 2.0's sign-off ran in the session after its flow, on the same build folder.
+- The default chain of `make signoff` (the route repair's shift and func rounds, the eco's func and
+  shift rounds and the two sizing rounds) was built on revision B in one run of its own
+  (`runs/2026-12-26-default-chain.rst`, commit 9d2f992, its first two route repair rounds kept
+  from the build of 1f07792): SIGNOFF OPEN, 30 passed, open only `routing.top_layer`, the
+  `tool:` row; setup +0.119 ns, hold +0.027 ns, power 34.027 mW, drc, lvs, routing opens and
+  parasitics pass. In each of the four rounds after the route repair, the hold repair finds the
+  scheduler's `walk_beacon[0]` scan data pin (+0.027 to +0.028 ns) under its 0.05 ns margin,
+  changes no cell and leaves the pin's net without its wire, so the round routes that net again
+  over the whole die (12 to 22 minutes a round in that run) and gains nothing on it. That run was
+  not a release and did not renew `runs/signoff.csv`.
+- Unbroken, the flow to the GDS took about 4 h 15 min in the release 2.0 rerun and the full
+  sign-off about 2 h 20 min (drc alone 2 h), so a release run did not fit one working session with
+  its sign-off; release 2.0's sign-off ran in the session after its flow, on the same build folder.
+  The default chain's run above took 2 h 30 min from synthesis to the GDS of 1f07792 and 56
+  minutes of sign-off (drc 3,293 s), on another machine.
 - The route repair's rounds each rerun the detailed router's first passes over the whole die
   (about 30 minutes a round in the first release 2.0 run, 605 markers in the first pass for 9 touched
   nets), which is why the release 2.0 runs stopped the chain after the func round (`ROUTE_REPAIR=repair`).
