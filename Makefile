@@ -160,6 +160,8 @@ own_checks:
 	scripts/checks/odb_check spare_cells $(CHECK_FLOW)/6_final.odb $(SPARE_OPTIONS) || status=1; \
 	scripts/checks/odb_check signal_layers $(CHECK_FLOW)/6_final.odb || status=1; \
 	scripts/checks/odb_check utilization $(FLOW)/3_1_global_place.odb || status=1; \
+	$(PYTHON) scripts/checks/topmetal2_wide_space.py --gds $(CHECK_FLOW)/6_final.gds --top doris_chip \
+	  --markers $(CHECK_FLOW)/reports/topmetal2_wide_space.lyrdb || status=1; \
 	exit $$status
 
 # memory bist and scan shift on the final netlist from the pins. The bist runs once fault-free and

@@ -1502,7 +1502,11 @@ Structure
 A core ring on TopMetal1 and TopMetal2 is fed by the six VDD and six VSS pads. A mesh of vertical
 TopMetal1 and horizontal TopMetal2 straps covers the core, the Metal1 rails of the standard-cell
 rows join TopMetal1 through via stacks, and Metal5 straps run across each SRAM over its Metal4
-supply strips (VDD!, VDDARRAY! and VSS!). The mesh crosses the keep-out on TopMetal only, with no
+supply strips (VDD!, VDDARRAY! and VSS!). The ring's two loops are 10 um wide and 5 um apart on
+both layers, 4.5 um outside the core; its horizontal sides are TopMetal2 lines wider than 5.0 um
+along the whole core side, beside which the kit's design rules ask at least 5.0 um of space over
+a run of more than 50 um (TM2.bR). The mesh straps are 5.0 um wide, which that rule does not
+count as wide. The mesh crosses the keep-out on TopMetal only, with no
 via below TopMetal1 there. The core margin stays free below TopMetal1 for the north pads'
 signals. The die is wire-bonded and fed from its edge, so the largest drop is expected near the
 centre of the core [IC-IR]_, and a multi-layer mesh is the usual answer to both the resistive
@@ -1726,7 +1730,9 @@ typ_1p20V_25C, and fast_1p32V_m40C with minimum RC. The kit's SRAM views are cha
 The project's own scripts measure what the sign-off command does not: utilization, keep-out, pin
 sides, macro orientation, chains and routing layers (in CI), the scan shift simulation, a
 four-state reset simulation in which no control output is unknown after reset, current density,
-decap share, spare-cell coverage and the keep-out on the final GDS.
+decap share, spare-cell coverage, the keep-out on the final GDS, and TopMetal2 wide-line spacing
+(TM2.bR) on the final GDS. The kit's rule deck, run with its topmetal2 table on two 10 um
+lines 3 um apart over 100 um, reported no TM2.bR marker, so that rule has a check of its own.
 
 References
 ==========

@@ -72,9 +72,11 @@ set pad_order(north) {
   vdd iovss vss
 }
 
-# power grid
+# power grid. The two rings stand 5 um apart on both layers: the kit's design rules ask at least
+# 5.0 um beside a TopMetal2 line wider than 5.0 um over a run of more than 50 um (TM2.bR), and the
+# horizontal ring segments are 10 um wide TopMetal2 lines along the whole core side
 set ring_width 10.0
-set ring_spacing 3.0
+set ring_spacing 5.0
 set ring_offset 4.5
 set mesh_width 5.0
 set mesh_pitch 75.6

@@ -57,6 +57,18 @@ expect pass $checks/odb_check signal_layers $built/signal_layers_good.odb
 expect fail $checks/odb_check signal_layers $built/signal_layers_wire.odb
 expect fail $checks/odb_check signal_layers $built/signal_layers_port.odb
 
+# TopMetal2 wide-line spacing (TM2.bR) on layouts that topmetal2_space.py writes
+tests/cases/checks/topmetal2_space.py "$built/topmetal2_space" >"$built/topmetal2_space.log" 2>&1 || {
+  echo "WRONG: tests/cases/checks/topmetal2_space.py did not write its layouts (see $built/topmetal2_space.log)"
+  wrong=$((wrong + 1))
+}
+for layout in wide_5um narrow short_run inductor; do
+  expect pass $checks/topmetal2_wide_space.py --gds "$built/topmetal2_space/$layout.gds"
+done
+for layout in wide_3um ring_stripe no_metal missing; do
+  expect fail $checks/topmetal2_wide_space.py --gds "$built/topmetal2_space/$layout.gds"
+done
+
 # the shift repair's guard mirrors the functional input budgets, and stops on constraints that set others
 sed 's/-clock_fall -max 45.0/-clock_fall -max 40.0/' constraints/mission.sdc >"$built/mission_spi_budget.sdc"
 expect pass tclsh flow/shift_guard_case.tcl constraints/mission.sdc

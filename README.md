@@ -295,7 +295,7 @@ with the floorplan and scan check, and `signoff run --early` on the stitched pla
 | `make stage_power STAGE=4_2_spares` | power of a stage's database on the workload, with the activity that the sign-off simulates for that netlist and the breakdown by class and unit |
 | `make power_breakdown` | power by class and unit on the signed-off database, within 1% of the sign-off's figure |
 | `make release_1_2` | release 1.2 rebuilt and signed off from a worktree of its commit |
-| `make own_checks` | four-state reset simulation, current density, decap share, spare cells, signal layers (no signal wire above Metal5 but the ports on the bond pads), utilization |
+| `make own_checks` | four-state reset simulation, current density, decap share, spare cells, signal layers (no signal wire above Metal5 but the ports on the bond pads), utilization, TopMetal2 wide-line spacing (the kit's rule TM2.bR) on the final GDS |
 | `make netlist_tests` | memory BIST (fault-free and with a stuck bit in each SRAM, the kit's flop and latch models given 0.1 ns from clock to Q in a run-time copy) and scan shift through the six chains, simulated from the pins on the final netlist |
 
 Each synthesis and placement stage is redone when the content of its inputs changes; the
