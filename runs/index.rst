@@ -224,6 +224,15 @@ slack in that clock's group; "overall" includes the ``spi_cs_n`` crossing (revie
      - 0 router markers; drc and lvs pass
      - 3.08
      - default-chain
+   * - ring spacing: clean build of 8284847 through the default chain, core ring loops 5 um apart
+     - SIGNOFF OPEN (30 passed; open: routing, the tool: row); own checks, TM2.bR check and netlist tests pass
+     - +0.112 (sign-off)
+     - 0.00
+     - +0.025 (sign-off)
+     - 0
+     - 0 router markers; drc and lvs pass; TM2.bR none
+     - 3.08
+     - ring-spacing
 
 Other records: trial synthesis and the lane count (trial-synthesis), the bench, mutants and
 coverage on the RTL (function-checks), the global-route estimate against the extraction on

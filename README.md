@@ -169,6 +169,12 @@ of a1bc053, the last row, at 51.7% utilization at placement start in its run.
   passes on release 2.0's final netlist, so the cause of that failure is not proven.
 - Hold at the fast corner is +0.027 ns in release 2.0 (+0.054 ns in the first release 2.0 run), a
   lane register to a scheduler register's scan data pin, in func, shift and bist alike.
+- The core ring's loops stand 5 um apart, for the kit's TopMetal2 wide-line spacing rule TM2.bR,
+  which the project's own check `topmetal2_wide_space.py` measures on the final GDS. A clean build
+  of 8284847 through the default chain (`runs/2026-12-28-ring-spacing.rst`) passes it with no
+  marker and signs off OPEN, 30 passed, open only `routing.top_layer`, the `tool:` row; setup
+  +0.112 ns, hold +0.025 ns, power 34.03 mW, drc and lvs pass. No other rule of the kit was
+  checked beyond the sign-off's drc.
 - The default chain of `make signoff` (the route repair's shift and func rounds, the eco's func and
   shift rounds and the two sizing rounds) was built on revision B in one run of its own
   (`runs/2026-12-26-default-chain.rst`, commit 9d2f992, its first two route repair rounds kept
