@@ -85,7 +85,7 @@ figures. The sign-off's summary::
 
 Every other section passed (ir, clocks, electrical, slack, power, antenna, bench, coverage,
 mutants, gatesim and the rest). The one open item is ``routing.top_layer``, the ``tool:`` row,
-with the same 46 port nets on the bond pads' TopMetal2. Setup is +0.112 ns and hold +0.025 ns
+with the same 46 port nets on the bond pads' TopMetal2. The figures line gives setup +0.112 ns, hold
 +0.025 ns, and power on the workload 34.03 mW.
 
 After it, on the same final database and results (``make signoff`` ended with status 0)::
